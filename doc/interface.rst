@@ -2,8 +2,8 @@ L2 data-array tile: interface
 =============================
 
 This document gives what the tile shows at its ports and in its registers.
-A testbench or a reference model can be written from it alone. The plan
-(``plan.rst``) explains why the design is built this way.
+A testbench or a reference model can be written from it alone. The document
+"L2 data-array tile: plan" explains why the design is built this way.
 
 Conventions
 -----------

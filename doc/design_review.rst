@@ -1,0 +1,147 @@
+L2 data-array tile: design review
+=================================
+
+The plan was reviewed before design work by reviewers who had no part in it, working concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The fixed backgrounds give at most four distinct words per lane.
+       All zeros is a codeword and all ones is uncorrectable, so at most 2 of
+       the 72 single-error positions of a word can be reached and most
+       correction terms go untested.
+     - serious
+     - A ring register arms a one-shot injection that flips one or two chosen
+       codeword bits (0 to 287) on the next mission write to a chosen bank.
+     - ``+test=ecc``
+   * - R2
+     - Partition skew of 0.5 ns, a pin window of 0.2 ns and about 0.25 ns of
+       derate on the 2.1 ns that two partitions do not share add to 0.95 ns
+       against the tile's 0.7 ns.
+     - serious
+     - One trunk split at the notch corner, partition clock pins at the notch
+       end of the port edge, a partition goal of 0.35 ns with OCV and a pin
+       window of 0.1 ns.
+     - flat timing script (banks 0 and 3 paired)
+   * - R3
+     - A core reset at minimum length between the header and the data of a
+       ring write loses the header. The data is then decoded as a header and
+       writes a stray register, or the packet is never answered and the ring
+       stalls.
+     - serious
+     - Framing, assembler, holding register and outstanding flag are reset by
+       ``ring_rst_n`` only. During a core reset the ring side drops the rest
+       of a packet, answers it ``RESET`` and finishes any response it has
+       started.
+     - ``+test=ring_reset_packet``, ``+test=reset_random``
+   * - R4
+     - In ``safe`` with the PLL off, selecting ``pll_clk`` stops the core clock
+       for good, and the select itself sat in the stopped domain. Clearing a
+       leg enable asynchronously cuts a 4.35 ns phase to a runt below the
+       SRAM's 0.4 ns minimum pulse width.
+     - serious
+     - ``RATE`` is held on the ring side, a ``pll_clk`` activity detector
+       forces ``ref_clk``, and each leg's enable is reset on that leg's own
+       falling edge.
+     - ``+test=rate_switch``, ``+test=safe``, ``+test=ring_reset``
+   * - R5
+     - An asynchronous partition reset drops ``req_ready`` mid-cycle, and up
+       to five accepted reads in stages P to O are never answered. Responses
+       carry no tag, so later responses pair with the wrong requests.
+     - serious
+     - A core reset lowers ``req_ready`` at an edge, drains the accepted
+       requests and then resets. The minimum reset length covers the drain.
+     - ``+test=core_reset``, ``+test=reset_random``
+   * - R6
+     - ``full`` held ``test_mode`` at 0 and ``shift`` held ``scan_en`` at 1, so
+       the bypass muxes and the ``pll_clk`` burst leg were timed in no mode.
+       A capture path from stage P to stage C arriving between 7.9 and 9.3 ns
+       passes sign-off and fails at speed.
+     - moderate
+     - ``test_mode`` has no case value in ``full``. The scan ports get a false
+       path there, with its reason.
+     - full-mode timing report, ``+test=capture``
+   * - R7
+     - With 0 ns minimum delays the controller's own clock latency (0.45 ns at
+       fast) fails output hold at the controller. About 4 ns of path unshared
+       between ``l2_clk`` and the port registers gives a 0.4 ns OCV window,
+       and input hold fails by about 0.25 ns on about 1,070 inputs.
+     - moderate
+     - ``l2_clk`` leaves the trunk at the notch corner with the partition
+       branches. The output minimum delay is negative by the controller's
+       latency plus hold, and the input hold padding is budgeted in the
+       partition.
+     - flat timing script (hold at slow and fast)
+   * - R8
+     - One data polarity per element cannot express (r0,w1) or (r1,w0), so
+       four of the six elements of March C- cannot be programmed.
+     - moderate
+     - Each operation carries its own data bit.
+     - ``+test=march``
+   * - R9
+     - At 2,010 x 900 um and 53%, 0.279 mm2 is left for cells. After the scan
+       flops, XOR gates and muxes, each of the other 10,400 cells would get
+       7 um2, which is less than a NAND2.
+     - moderate
+     - The partition's height comes from the synthesized area, near 950 um.
+     - synthesis and placement of ``l2_bank``
+   * - R10
+     - A 2,050 um quarter less a 2,010 um partition leaves 40 um for about
+       180 service wires, their repeaters and the supply stripes.
+     - moderate
+     - Service strips of at least 100 um, a 16-bit readout path and a square
+       near 4.3 mm.
+     - top global route of the floorplan
+   * - R11
+     - ``safe`` defined no ``pll_clk`` and ``shift`` neither ``pll_clk`` nor
+       ``ref_clk``, so the flops of the rate mux and the clock controller were
+       unclocked.
+     - moderate
+     - Every mode defines every clock that can run in it.
+     - signoff --early on both levels, all modes
+   * - R12
+     - The ECC event counters had no source.
+     - minor
+     - The counters sit in each partition and are read through ``cfg_*``.
+     - ``+test=registers``, ``+test=ecc``
+   * - R12
+     - ``scan_en`` is constant in every mode, so its tree delay is never
+       timed against the start of capture.
+     - minor
+     - The clock controller waits a programmed number of cycles, and a script
+       reports the tree delay against that wait.
+     - ``+test=capture``, ``scan_en`` delay report
+   * - R12
+     - A reset synchronizer on a chain would reset the core in mid-shift.
+     - minor
+     - In test mode the reset ports bypass the synchronizers.
+     - scan flush simulation, ``+test=capture``
+   * - R12
+     - BIST could take a bank with accepted reads still in flight.
+     - minor
+     - BIST takes a bank only after ``req_ready`` has been low for a cycle and
+       the pipeline is empty, and its reads never raise ``rsp_valid``.
+     - ``+test=bist_takeover``
+   * - R12
+     - The bank budget in ``shift`` was 20 ns, but 40% of 40 ns is 16 ns.
+     - minor
+     - The budget is 16 ns.
+     - signoff --early on both levels, all modes
+   * - R12
+     - The top's 2.4 ns to the farthest partition pin does not hold on the
+       lower metal layers.
+     - minor
+     - The trunk runs on TopMetal1 and Metal5.
+     - top global route of the floorplan, flat timing script
+   * - R12
+     - The test bypass mux stands between the SRAM output and stage C.
+     - minor
+     - None needed, because the path keeps about 1.1 ns of slack at slow.
+     - full-mode timing report
