@@ -1,0 +1,34 @@
+# How each step calls its tool. The Makefile names steps, never tools.
+
+SYNTHESIS_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIMULATOR_TOOL := poppy
+EQUIVALENCE_TOOL := eqcheck
+THREADS := 4
+
+# Views as sign-off reads them: the flow platform's, else the kit's.
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SLOW_CELLS := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM)/lef/sg13g2_stdcell.lef
+view = $(firstword $(wildcard $(PLATFORM)/$(1)/$(2)) $(KIT_LIB)/sg13g2_sram/$(1)/$(2))
+macro_libs = $(foreach macro,$(1),$(call view,lib,$(macro)_slow_1p08V_125C.lib))
+macro_lefs = $(foreach macro,$(1),$(call view,lef,$(macro).lef))
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES,MACROS)
+# Standard cells come first, since the first library sets the units.
+synthesize = SYNTH_TOP=$(1) SYNTH_OUT=$(2) SYNTH_SDC=$(3) SYNTH_SOURCES="$(4)" \
+	SYNTH_LIBS="$(SLOW_CELLS) $(call macro_libs,$(5))" \
+	SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_LEFS="$(CELL_LEF) $(call macro_lefs,$(5))" \
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(2)/synth.log 2>&1 \
+	|| { tail -20 $(2)/synth.log; exit 1; }
+
+# layout step: $(call layout,SCRIPT,LOG)
+layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 \
+	|| { tail -30 $(2); exit 1; }
+
+SYNTHESIS_SCRIPT := tools/synth.tcl tools/tools.mk
+
+# layout check that prints its verdicts: $(call layout_check,SCRIPT)
+layout_check = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | grep -v -e '^read ' -e '^generated-by' -e 'ODB-0227' -e 'ODB-01' ; exit $${PIPESTATUS[0]}
