@@ -178,7 +178,7 @@ and updates as
 ``misr = {misr[62:0], 1'b0} ^ (misr[63] ? 64'h1B : 64'h0) ^ fold``. The
 start of a program clears it.
 
-The fail log of a bank holds ``FAIL_LOG_DEPTH`` entries (4 in this design).
+The fail log of a bank holds ``FAIL_LOG_DEPTH`` entries (6 in this design).
 Each failing read fills the next free entry with its row, the program's
 element index and its failing-bit vector, in the order of the reads. A
 failing read that finds the log full sets the overflow flag instead. The

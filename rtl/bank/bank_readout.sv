@@ -1,5 +1,5 @@
 // Register readout of the bank window, 16 bits at a time. The address is
-// registered, the selected half-word is registered a cycle later. Log
+// registered, and the selected half-word is registered a cycle later. Log
 // entries at or above the entry count read as 0, and so does every offset
 // the window does not list.
 module bank_readout #(

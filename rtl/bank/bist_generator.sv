@@ -1,7 +1,7 @@
 // March element sequencer of the collar. The element is loaded from the
-// ports with the start pulse and run one cycle later: every row from 0 up or
-// from 511 down, and at each row operations 0 to op_count, one per cycle.
-// The outputs drive the macro pins through the test muxes.
+// ports with the start pulse and runs from the next cycle on. It walks every
+// row from 0 up or from 511 down and performs operations 0 to op_count at
+// each row, one per cycle, on the macro pins through the test muxes.
 module bist_generator (
   input  logic       clk,
   input  logic       reset_n,

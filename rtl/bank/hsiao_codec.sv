@@ -9,8 +9,9 @@ module hsiao_codec (
   output logic        uncorrectable
 );
 
-  // Column of data bit j is COLUMNS[8*j+7:8*j]: the 56 weight-3 values in
-  // increasing order, then the eight smallest weight-5 values.
+  // Data bit j has the column COLUMNS[8*j +: 8]. Bits 0 to 55 take the
+  // weight-3 values in increasing order, bits 56 to 63 the eight smallest
+  // weight-5 values.
   localparam logic [511:0] COLUMNS = {
     8'h57, 8'h4F, 8'h3E, 8'h3D, 8'h3B, 8'h37, 8'h2F, 8'h1F,
     8'hE0, 8'hD0, 8'hC8, 8'hC4, 8'hC2, 8'hC1, 8'hB0, 8'hA8,

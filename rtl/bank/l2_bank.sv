@@ -5,7 +5,7 @@
 // drained. A reset request from the top also drains the pipeline before the
 // partition resets itself.
 module l2_bank #(
-  parameter int FAIL_LOG_DEPTH = 4
+  parameter int FAIL_LOG_DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -55,10 +55,10 @@ module l2_bank #(
   assign chain_out = 14'd0;
 
   // Reset drain
-  // The partition keeps running for five edges after rst_n falls, so every
-  // read accepted before req_ready fell is answered, and only then asserts
-  // its own reset. The history has no reset and so settles from any
-  // power-up state while rst_n is low.
+  // We keep running for five edges after rst_n falls, so that every read
+  // accepted before req_ready fell is answered, and only then assert the
+  // partition reset. The history has no reset of its own, because it must
+  // settle from any power-up state while rst_n is low.
   logic [4:0] reset_history;
   logic       drain_reset_n;
   logic       reset_n;
@@ -316,8 +316,8 @@ module l2_bank #(
   end
 
   // Stage D: correction for mission reads, compare and MISR for BIST reads
-  // One XOR layer serves both: it flips the bits the decoders found in a
-  // mission read and gives the failing-bit vector of a BIST read.
+  // One XOR layer serves both. It flips the bits that the decoders found in a
+  // mission read, and it gives the failing-bit vector of a BIST read.
   logic         stage_d_clk;
   logic [287:0] expected_data;
   logic [287:0] stage_d_mask;

@@ -40,7 +40,7 @@ module tile_registers (
   localparam logic [1:0]  STATUS_OK = 2'd0;
   localparam logic [1:0]  STATUS_NOREG = 2'd2;
   localparam logic [31:0] ID_VALUE = 32'h4C32_5444;
-  localparam int          LOG_DEPTH = 4;
+  localparam int          LOG_DEPTH = 6;
   localparam logic [1:0]  CFG_WAIT = 2'd3;
 
   typedef enum logic [2:0] {
