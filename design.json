@@ -5,7 +5,6 @@
     "rtl/cells/clock_and3.sv",
     "rtl/cells/clock_buf.sv",
     "rtl/cells/clock_gate.sv",
-    "rtl/cells/clock_icg.sv",
     "rtl/cells/clock_inv.sv",
     "rtl/cells/clock_mux.sv",
     "rtl/cells/clock_or2.sv",
