@@ -227,8 +227,9 @@ reserved (3)       2        one byte
 
 A read or write packet with this tile's node address is taken by the tile.
 Every other packet (another node address, a response or a reserved kind) is
-forwarded unchanged to ``ring_out``, one byte for each byte taken, two cycles
-after it was taken.
+forwarded unchanged to ``ring_out``, one byte for each byte taken. A byte
+taken at one rising edge is presented on ``ring_out`` from the next edge, so
+the next node takes it at the second edge.
 
 Every packet taken gets exactly one response packet, sent on ``ring_out``
 with the tile's node address and, in bits ``[1:0]`` of the header, a status:
@@ -236,9 +237,9 @@ with the tile's node address and, in bits ``[1:0]`` of the header, a status:
 ======== ============ ===========================================================
 status   name         meaning
 ======== ============ ===========================================================
-0        ``OK``       performed; read data follows (a write returns its data)
-1        ``RESET``    not performed, because the core was in reset
-2        ``NOREG``    no register at that address; reads return 0
+0        ``OK``       performed; read data follows, and a write returns its own data
+1        ``RESET``    not performed, because the core was in reset; data 0
+2        ``NOREG``    no register at that address; data 0
 ======== ============ ===========================================================
 
 The bytes of a response are sent on consecutive cycles. While the core clock
@@ -253,7 +254,10 @@ Registers
 Registers are 32 bits wide, at word addresses. Unused bits read 0 and are
 ignored on write. ``RATE`` and ``CAPTURE`` are held on the ring side, so they
 can be written and read while the core clock is stopped or the core is in
-reset, and their writes are always answered ``OK``. The others are in the core
+reset, and their writes are always answered ``OK``. While ``test_mode`` is 1
+their writes are answered ``OK`` but not applied, so a capture burst never
+meets a change of its own settings. A write to a read-only register is
+answered ``OK`` and has no effect. The others are in the core
 domain. Bank windows start at ``0x100 + 0x80*N``.
 
 ========= ================= ====== ====== ===================================================
@@ -333,8 +337,8 @@ Core reset
 ``core_rst_n`` resets the core domain and the banks. The core clock keeps
 running. While it is low:
 
-- every ``bankN_req_ready`` falls at an edge of ``l2_clk`` and stays 0, so no
-  request is accepted while the core is in reset;
+- every ``bankN_req_ready`` falls at an edge of ``l2_clk``, within 8 cycles,
+  and stays 0, so no request is accepted while the core is in reset;
 - every read accepted before ``bankN_req_ready`` fell is answered once, as in
   normal operation, before the banks reset;
 - core registers, ECC counters, MISRs and fail logs return to their reset
@@ -377,7 +381,7 @@ per ``shift_clk`` cycle. Chain ``c`` takes
 ring-side registers on chain 63. Chain lengths are given in the plan.
 
 When ``scan_en`` falls, the clock controller waits ``CAPTURE[15:8]`` cycles of
-``pll_clk``, then gives ``CAPTURE[2:0]`` pulses of ``pll_clk`` to the core (a
+``pll_clk`` after its own 4-cycle synchronizer, then gives ``CAPTURE[2:0]`` pulses of ``pll_clk`` to the core (a
 launch and a capture for the default of 2), then holds the core clock low
 until ``scan_en`` rises. The registers of the rate mux and the clock controller
 and ``RATE`` and ``CAPTURE`` are on no chain, and shifting never resets the core,
