@@ -24,12 +24,37 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# partition budgets, from the tile's 40% less the channel and port buffer
+# partition budgets
+# Bank ports: the tile's 40% of the period less its port buffer, the channel and the clock pin
+# window (0.3 ns). Service ports: half the period, for the repeated wires from the top logic.
+# Chain ports: 60% of the period, for the scan codec and its route across the tile.
 [[timing.port]]
 name = ["req_*", "rsp_*"]
 modes = ["full"]
 input_ns = [0.0, 3.78]
-output_ns = [-0.6, 3.78]
+output_ns = [0.0, 3.78]
+
+[[timing.port]]
+name = ["req_*", "rsp_*"]
+modes = ["safe"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = ["req_*", "rsp_*"]
+modes = ["shift"]
+input_ns = [0.0, 16.3]
+output_ns = [0.0, 16.3]
+
+[[timing.port]]
+name = ["chain_*"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["rst_n", "test_mode", "bist_*", "inject_*", "cfg_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 
 [[timing.port]]
 name = "*"
