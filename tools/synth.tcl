@@ -10,6 +10,12 @@ set_thread_count 4
 foreach lib $::env(SYNTH_LIBS) {
     read_liberty $lib
 }
+# hardened partitions, read as cells from their own timing views
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+    foreach lib $::env(SYNTH_BLOCK_LIBS) {
+        read_liberty $lib
+    }
+}
 read_lef -tech $::env(SYNTH_TECH_LEF)
 foreach lef $::env(SYNTH_LEFS) {
     read_lef -library $lef

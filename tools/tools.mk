@@ -32,3 +32,19 @@ SYNTHESIS_SCRIPT := tools/synth.tcl tools/tools.mk
 
 # layout check that prints its verdicts: $(call layout_check,SCRIPT)
 layout_check = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | grep -v -e '^read ' -e '^generated-by' -e 'ODB-0227' -e 'ODB-01' ; exit $${PIPESTATUS[0]}
+
+# open tools: the GDS merge and the layout picture
+GDS_TOOL := klayout
+PICTURE_TOOL := openroad
+KIT_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+KIT_CELL_GDS := $(KIT_LIB)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+macro_gds = $(foreach macro,$(1),$(KIT_LIB)/sg13g2_sram/gds/$(macro).gds)
+GDS_ALLOW_EMPTY := RM_IHPSG13_1P_BITKIT_16x2_.*
+
+# GDS merge: $(call merge_gds,DEF,LEFS,GDS_FILES,OUT,LOG)
+merge_gds = $(GDS_TOOL) -zz -r flow/lib/merge_gds.py -rd def=$(1) -rd lefs="$(2)" -rd gds_files="$(3)" \
+	-rd map=$(KIT_MAP) -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(4) > $(5) 2>&1 || { tail -20 $(5); exit 1; }
+
+# picture of a layout: $(call picture,SCRIPT,LOG)
+picture = QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -threads $(THREADS) -no_splash -exit $(1) > $(2) 2>&1 \
+	|| { tail -20 $(2); exit 1; }
