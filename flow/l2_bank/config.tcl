@@ -6,14 +6,17 @@ set wide_macro RM_IHPSG13_1P_512x64_c2_bm_bist
 set narrow_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # outline
-# The width is the plan's, and the height gives 53% utilisation. From the first synthesis:
-# 201,924 um2 of cells, plus 36,953 um2 for the scan swap (2,545 flops at 14.52 um2 each),
-# plus 18,750 um2 (7.8%) that placement adds in ties, scan enable tree and repair, plus the
-# macros' 680,130 um2, make 937,757 um2. At 53% that is a core of 1,769,353 um2, or 884.6 um
-# over the 2,000.16 um core width; 234 rows give 884.52 um. Core margins are 10 sites and
-# one row.
+# The width is the plan's, and the floorplan takes the height from the synthesized netlist
+# for 53% utilisation: its cells, the area that the scan swap adds, a growth of 7.8% that
+# placement adds in ties, port buffers, the scan enable tree and repair, and the macros, to the
+# nearest whole row. At FAIL_LOG_DEPTH 6 the netlist has 238,060 um2 of cells, the swap adds
+# 45,679 um2 (3,147 flops) and the macros take 680,130 um2, which give 246 rows and a die
+# 937.44 um high (234 rows and 892.08 um at depth 4). The floorplan log prints these figures.
+# Core margins are 10 sites and one row.
 set die_width 2010.0
-set die_height 892.08
+set target_utilisation 0.53
+set placement_growth 0.078
+set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y 3.78
 set site CoreSite
@@ -49,4 +52,42 @@ set scan_out_bus chain_out
 set synchronizer_first_stages {*.first *.first$*}
 
 # placement
-set place_density 0.60
+set place_density 0.55
+set port_buffer sg13g2_buf_2
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+
+# clock tree
+# IHP's Liberty allows a fan-out of 8 on clock nets too, so leaf clusters stop at 8. The skew
+# bound is the tree's own, under the 0.35 ns goal with OCV, and the slew bound keeps the SRAM
+# hold padding near 1.1 ns.
+set corners {slow fast}
+set tree_leaf_size 8
+set tree_max_skew 0.25
+set tree_sink_slew 0.20
+set stage_c_registers stage_c_*
+set sram_clock_tolerance 0.08
+set sram_clock_delay_cell sg13g2_buf_1
+set insertion_limit 2.7
+set skew_limit 0.5
+set skew_goal 0.35
+
+# timing repair
+# Hold into the SRAMs is repaired with 0.15 ns in hand, because 0.10 ns left only 0.024 ns
+# at sign-off's fast corner with minimum RC (A_DIN of a data SRAM). Sign-off's extraction
+# at slow with maximum RC read setup up to 0.4 ns worse than the global-route estimates on the
+# long service nets (test_mode to the 288 bypass muxes, rst_n), so global-route repair keeps
+# that much in hand.
+set hold_margin 0.15
+set setup_margin_tree 0.20
+set setup_margin_routed 0.40
+
+# global routing
+# Metal2 carries the cells' pin access and is cut most; Metal5 also carries the SRAM straps.
+set layer_adjustments {Metal1 0.30 Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# fill
+# Plain fillers only: decap cells break the kit's rule M1.b.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

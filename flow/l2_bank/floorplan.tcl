@@ -13,6 +13,31 @@ link_design $design
 read_sdc $::env(SDC)
 set_wire_values
 
+# outline height from the netlist
+set db [ord::get_db]
+set units [[$db getTech] getDbUnitsPerMicron]
+set netlist_cells 0.0
+set netlist_macros 0.0
+set swap_growth 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($units * $units)}]
+    if {[$master isBlock]} {
+        set netlist_macros [expr {$netlist_macros + $area}]
+        continue
+    }
+    set netlist_cells [expr {$netlist_cells + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set swap_growth [expr {$swap_growth + [$twin getWidth] * [$twin getHeight] / double($units * $units) - $area}]
+    }
+}
+set needed [expr {(($netlist_cells + $swap_growth) * (1 + $placement_growth) + $netlist_macros) / $target_utilisation}]
+set rows [expr {round($needed / ($die_width - 2 * $core_margin_x) / $row_height)}]
+set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
+puts [format "outline: %.0f um2 of cells, %.0f um2 of scan swap, %.0f um2 of macros; %d rows, die %.2f x %.2f um" \
+    $netlist_cells $swap_growth $netlist_macros $rows $die_width $die_height]
+
 # outline
 set core_xl $core_margin_x
 set core_yl $core_margin_y
@@ -20,7 +45,15 @@ set core_xh [expr {$die_width - $core_margin_x}]
 set core_yh [expr {$die_height - $core_margin_y}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_xl $core_yl $core_xh $core_yh] -site $site
-source $platform/make_tracks.tcl
+
+# tracks
+# The platform's tracks on Metal1 to Metal5 miss the cells' pin grid, so they follow the
+# site (0.48 um) across and the row's ninth (0.42 um) along, which the router passes faster.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # The core snaps to whole rows and sites, so its edges are read back.
 set block [ord::get_db_block]

@@ -6,12 +6,12 @@ source $::env(FLOW_DIR)/$::env(DESIGN)/config.tcl
 set_thread_count 4
 set out $::env(STAGE_DIR)
 
-read_libraries $macro_masters
+read_corner_libraries $macro_masters slow
 read_db $::env(PREVIOUS)
 read_sdc $::env(SDC)
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set_dont_use $dont_use_cells
 
 # first placement
 global_placement -density $place_density -skip_io
@@ -24,6 +24,12 @@ set chains [order_scan_chains $flops $scan_chain_count $synchronizer_first_stage
 set lengths [stitch_scan_chains $chains $scan_enable_port $scan_in_bus $scan_out_bus]
 write_scan_chains $out/chains.txt $chains $scan_in_bus $scan_out_bus
 puts "scan chains: [llength $lengths], lengths [lsort -integer -unique $lengths]"
+
+# port buffers
+# Every port gets its own buffer. The scan enable is constant in this mode, which
+# buffer_ports passes over, so it gets one by hand.
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell $port_buffer -net $scan_enable_port -buffer_name ${scan_enable_port}_port_buffer
 
 # timing-driven placement
 global_placement -density $place_density -timing_driven -incremental

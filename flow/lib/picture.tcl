@@ -1,0 +1,10 @@
+# Picture of a layout from its DEF, for documents
+
+foreach lef $::env(LEF_FILES) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+# TopMetal1 carries only the supply straps, which would hide the routing below.
+save_image -width $::env(PICTURE_WIDTH) -display_option {Layers/TopMetal1 false} \
+    -display_option {Instances/Physical/* false} $::env(PICTURE)
