@@ -49,6 +49,8 @@ help:
 	@echo "make timing       a stage timed in every mode; TIMING_STAGE=place (default) or final"
 	@echo "make check_floorplan   placed design against the floorplan and scan targets"
 	@echo "make check_clock  insertion and skew at slow with OCV; CHECK_CLOCK_STAGE=final (default) or cts"
+	@echo "make equiv        netlist of a stage against the RTL; EQUIV_STAGE=place (default), cts, grt, route, final or synth"
+	@echo "make equiv_case   the same check on a netlist with one gate changed, which must fail"
 	@echo "make all          all of the above"
 	@echo "Stages rerun when the content of their inputs changes. DESIGN=$(DESIGN) MODE=$(MODE)"
 
@@ -219,3 +221,4 @@ timing: $(TIMING_DB_$(TIMING_STAGE))
 	echo "$$mode: $$(tr '\n' ' ' < $(BUILD)/$(TIMING_STAGE)/$$mode/summary.txt)"; done
 include flow/l2_data_tile/top.mk
 include scripts/checks.mk
+include tools/equiv.mk
