@@ -24,3 +24,36 @@ reset_x:
 	then echo "reset_x passed a tile without core reset"; exit 1; fi
 	@grep -q 'RESET X FAIL' $(RESET_X)/case.log
 	@echo "reset_x: no unknown control output after reset, PLL on and off; the case without core reset fails"
+
+# Continuous integration: the function of the RTL with mutants, the partition's flow through
+# placement with its constraints, floorplan, scan and equivalence checks, the tile's
+# constraints on its synthesized netlist, and the four-state reset check. Every step runs,
+# and the target fails if any step failed.
+CI_OUT := build/ci
+CI_STEPS := \
+	"tile function|signoff run signoff/l2_data_tile.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/tile_function" \
+	"partition placement|$(MAKE) --no-print-directory DESIGN=l2_bank place timing" \
+	"partition floorplan targets|$(MAKE) --no-print-directory DESIGN=l2_bank check_floorplan check_floorplan_case" \
+	"partition equivalence|$(MAKE) --no-print-directory DESIGN=l2_bank equiv equiv_case" \
+	"partition constraints|signoff run signoff/l2_bank.toml --early build/l2_bank/place/placed.def -j 8 --out $(CI_OUT)/bank_early" \
+	"partition views|$(MAKE) --no-print-directory DESIGN=l2_bank views" \
+	"tile synthesis|$(MAKE) --no-print-directory DESIGN=l2_data_tile synth" \
+	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
+	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
+	"four-state reset|$(MAKE) --no-print-directory reset_x"
+
+.PHONY: ci
+ci: SHELL := /bin/bash
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	name=$${step%%|*}; command=$${step#*|}; log=$(CI_OUT)/$${name// /_}.log; \
+	start=$$(date +%s); \
+	if $$command > $$log 2>&1; then passed=$$((passed + 1)); verdict=pass; \
+	else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	echo "$$verdict  $$name ($$(( $$(date +%s) - start )) s)"; \
+	grep -E '^(PASS|FAIL|ERROR|SIGNOFF)|: (pass|fail)' $$log | tail -8 | sed 's/^/        /'; \
+	if [ $$verdict = FAIL ]; then tail -15 $$log | sed 's/^/        /'; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]

@@ -23,3 +23,57 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "l2_bank"
+lef = "build/l2_bank/views/l2_bank.lef"
+gds = "build/l2_bank/final/l2_bank.gds"
+lib = { slow = "build/l2_bank/views/l2_bank_slow.lib", typical = "build/l2_bank/views/l2_bank_typ.lib", fast = "build/l2_bank/views/l2_bank_fast.lib" }
+model = ["rtl/cells/*.sv", "rtl/bank/*.sv"]
+
+# In test mode the reset ports reach the reset pins straight through the synchronizers'
+# bypass muxes, and change only while the clocks are stopped. Full mode leaves test_mode
+# free, so there the bypass is live; this entry comes before the reset entry so that it
+# takes those paths.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["full"]
+reason = "test-mode reset bypass: the reset ports act directly only while the clocks are stopped"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+reason = "asserted asynchronously, released through a two-flop reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_registers.rate_select", "u_rate_mux.pll_divider[2]", "u_registers.core_ready", "u_request_fifo.read_gray", "u_request_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
+reason = "RATE into each rate-mux leg, the pll_clk activity bit into the ref_clk leg, the core's ready flag into the ring side, and the Gray pointers of both ring FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_request_fifo.memory", "u_response_fifo.memory"]
+reason = "ring FIFO entries, read only once the write pointer has passed its synchronizer into the reading domain"
+
+[[crossing]]
+scheme = "static"
+from = ["u_clock_registers.capture_pulses", "u_clock_registers.capture_settle"]
+reason = "CAPTURE is written on the ring side only outside test mode, so it stands still while the clock controller counts a burst"
+
+[[crossing]]
+scheme = "static"
+from = ["test_mode"]
+reason = "test_mode changes only between mission use and test, with the clocks stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["full", "safe"]
+reason = "the scan channels carry data only while the chains shift, which shift mode times"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first placement, so the chain tails reach the compactor only in the layout"
