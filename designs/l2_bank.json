@@ -59,7 +59,18 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=ecc",
+      "+test=march",
+      "+test=bist_takeover",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_reset_packet",
+      "+test=reset_random",
+      "+test=rate_switch",
+      "+test=safe",
+      "+test=registers",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",
