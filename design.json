@@ -98,7 +98,8 @@
   "model": "model/l2_tile_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "l2_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
