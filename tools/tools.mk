@@ -30,6 +30,9 @@ layout = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /d
 
 SYNTHESIS_SCRIPT := tools/synth.tcl tools/tools.mk
 
+# The layout tool's own options and checks, sourced by the flow's shared procedures.
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # layout check that prints its verdicts: $(call layout_check,SCRIPT)
 layout_check = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit $(1) 2>&1 | grep -v -e '^read ' -e '^generated-by' -e 'ODB-0227' -e 'ODB-01' ; exit $${PIPESTATUS[0]}
 

@@ -1,0 +1,24 @@
+# The layout tool's own options and checks, which the flow scripts reach through these procedures
+
+# Tree bounds. The tree builder spends skew on timing unless it is bounded, and holds the sinks'
+# slew to the given figure.
+proc clock_tree_bounds {max_skew sink_slew} {
+    list -max_skew $max_skew -max_sink_slew $sink_slew
+}
+
+# The router's checker on the routed design as it stands, fill included; returns the marker count.
+proc router_marker_count {report} {
+    detailed_route -check_only -output_drc $report
+    set channel [open $report r]
+    set markers [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+    if {$markers == 0 && [file size $report] > 0} {
+        error "router_marker_count: $report is not empty, but no marker was read from it"
+    }
+    return $markers
+}
+
+# Opens, dead ends and loops found by metal alone; returns the fault count.
+proc wiring_fault_count {} {
+    check_wiring
+}
