@@ -25,7 +25,7 @@ GRT := $(BUILD)/grt/grt.odb
 ROUTED := $(BUILD)/route/route.odb
 FINAL := $(BUILD)/final/$(DESIGN).odb
 
-FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl)
+FLOW_LIB := $(wildcard $(FLOW_DIR)/lib/*.tcl) $(LAYOUT_HOOKS)
 FLOW_CONFIG := $(FLOW_DIR)/$(DESIGN)/config.tcl
 
 export DESIGN FLOW_DIR

@@ -24,6 +24,16 @@ package l2_bank_model_pkg;
     int bist_reads;
     bit bist_exact;
 
+    // Values a read may return while a program runs on the bank
+    logic [63:0] prior_misr;
+    logic [4:0] prior_status;
+    int prior_count;
+    logic [8:0] prior_row [FAIL_LOG_DEPTH];
+    logic [3:0] prior_element [FAIL_LOG_DEPTH];
+    logic [287:0] prior_bits [FAIL_LOG_DEPTH];
+    bit misr_seen [4][logic [15:0]];
+    bit status_seen [logic [4:0]];
+
     function new();
       for (int row = 0; row < ROWS; row++) begin
         codeword[row] = '0;
@@ -73,6 +83,34 @@ package l2_bank_model_pkg;
     endfunction
 
     // BIST collar
+    function logic [4:0] result_bits();
+      return {3'(log_count), overflow, fail};
+    endfunction
+
+    function void note_progress();
+      for (int part = 0; part < 4; part++)
+        misr_seen[part][misr[16*part +: 16]] = 1'b1;
+      status_seen[result_bits()] = 1'b1;
+    endfunction
+
+    // Keep the results that a read may still see before the program clears them
+    function void begin_program();
+      prior_misr = misr;
+      prior_status = result_bits();
+      prior_count = log_count;
+      for (int e = 0; e < FAIL_LOG_DEPTH; e++) begin
+        prior_row[e] = log_row[e];
+        prior_element[e] = log_element[e];
+        prior_bits[e] = log_bits[e];
+      end
+      for (int part = 0; part < 4; part++)
+        misr_seen[part].delete();
+      status_seen.delete();
+      note_progress();
+      clear_bist();
+      note_progress();
+    endfunction
+
     function void clear_bist();
       misr = '0;
       fail = 1'b0;
@@ -124,6 +162,7 @@ package l2_bank_model_pkg;
           overflow = 1'b1;
         end
       end
+      note_progress();
     endfunction
 
     // One element: every row in order, its operations in order at each row

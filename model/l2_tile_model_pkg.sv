@@ -94,7 +94,7 @@ package l2_tile_model_pkg;
     endfunction
 
     function void run_bank_program(int b);
-      bank[b].clear_bist();
+      bank[b].begin_program();
       for (int e = 0; e <= int'(bist_length); e++)
         bank[b].run_element(e, element[e]);
     endfunction
@@ -251,6 +251,76 @@ package l2_tile_model_pkg;
       if (!result.exists)
         result.unknown = '0;
       return result;
+    endfunction
+
+    // A read that a running program leaves open: the address is one whose value moves with the program
+    function bit program_open(logic [9:0] address);
+      int b;
+      int offset;
+      if (!bist_busy)
+        return 1'b0;
+      if (address == REG_BIST_STATUS)
+        return 1'b1;
+      if (address < REG_BANK_WINDOW || address >= REG_BANK_WINDOW + BANKS * BANK_WINDOW_STRIDE)
+        return 1'b0;
+      b = int'(address - REG_BANK_WINDOW) / BANK_WINDOW_STRIDE;
+      offset = int'(address - REG_BANK_WINDOW) % BANK_WINDOW_STRIDE;
+      if (!bist_running_banks[b] || offset == int'(WIN_CORRECTED) || offset == int'(WIN_UNCORRECTABLE))
+        return 1'b0;
+      return read_window(b, 7'(offset)).exists;
+    endfunction
+
+    // Each value must be one that the bank held before the program, or one it passes on its way to the end.
+    // A window register is read as two half-words in successive cycles, so each half is checked alone.
+    function bit program_read_ok(logic [9:0] address, logic [31:0] value);
+      int b;
+      int offset;
+      int entry;
+      int part;
+      logic [31:0] prior;
+      logic [31:0] final_value;
+      if (address == REG_BIST_STATUS) begin
+        if (value[1:0] == 2'b10)
+          return value === ((bist_status_value() & ~32'h3) | 32'h2);
+        if (value[1:0] != 2'b01 || value[31:12] != 0 || value[3:2] != 0)
+          return 1'b0;
+        for (b = 0; b < BANKS; b++) begin
+          if (!bist_running_banks[b]) begin
+            if (value[4 + b] !== bank[b].fail || value[8 + b] !== bank[b].overflow)
+              return 1'b0;
+          end else if (bank[b].bist_exact) begin
+            if (value[4 + b] && !bank[b].fail && !bank[b].prior_status[0])
+              return 1'b0;
+            if (value[8 + b] && !bank[b].overflow && !bank[b].prior_status[1])
+              return 1'b0;
+          end
+        end
+        return 1'b1;
+      end
+      b = int'(address - REG_BANK_WINDOW) / BANK_WINDOW_STRIDE;
+      offset = int'(address - REG_BANK_WINDOW) % BANK_WINDOW_STRIDE;
+      if (!bank[b].bist_exact)
+        return 1'b1;
+      if (offset == int'(WIN_STATUS))
+        return value[31:6] == 0 && bank[b].status_seen.exists(value[5:1]);
+      if (offset == int'(WIN_MISR_LOW))
+        return bank[b].misr_seen[0].exists(value[15:0]) && bank[b].misr_seen[1].exists(value[31:16]);
+      if (offset == int'(WIN_MISR_HIGH))
+        return bank[b].misr_seen[2].exists(value[15:0]) && bank[b].misr_seen[3].exists(value[31:16]);
+      entry = (offset - int'(WIN_LOG)) / WIN_LOG_STRIDE;
+      part = (offset - int'(WIN_LOG)) % WIN_LOG_STRIDE;
+      final_value = read_window(b, 7'(offset)).value;
+      if (entry >= bank[b].prior_count)
+        prior = '0;
+      else if (part == 0)
+        prior = {12'b0, bank[b].prior_element[entry], 7'b0, bank[b].prior_row[entry]};
+      else
+        prior = bank[b].prior_bits[entry][32*(part-1) +: 32];
+      for (int half = 0; half < 2; half++)
+        if (value[16*half +: 16] !== 16'h0 && value[16*half +: 16] !== prior[16*half +: 16] &&
+            value[16*half +: 16] !== final_value[16*half +: 16])
+          return 1'b0;
+      return 1'b1;
     endfunction
 
     // Effect of a register write that the core performs

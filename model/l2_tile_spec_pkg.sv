@@ -17,6 +17,7 @@ package l2_tile_spec_pkg;
   localparam int READ_LATENCY = 4;
   localparam int READ_LATENCY_LIMIT = 7;
   localparam int CORE_READY_CYCLES = 32;
+  localparam int CORE_READY_FALL_CYCLES = 8;
 
   // Ring, in ring_clk cycles
   localparam logic [3:0] NODE_ADDRESS = 4'h2;

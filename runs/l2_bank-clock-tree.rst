@@ -22,7 +22,7 @@ SRAM clock pins against the mean of the 288 stage-C registers::
     FAIL  skew with OCV against the goal 0.384 ns, over the limit of 0.350 ns
 
 The early pins of ``g_data_sram[1]`` and ``g_data_sram[3]`` set the skew. The
-tree builder's own bound (``-max_skew 0.25``) counts the registers and not the
+tree builder's own skew bound (0.25 ns) counts the registers and not the
 SRAMs.
 
 Fix

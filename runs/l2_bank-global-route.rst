@@ -12,7 +12,7 @@ Runs
 ----
 
 An overflow here is a gcell edge over its adjusted capacity, and every one of
-them still had free tracks (GRT-9010). In the first table the first three rows
+them still had free tracks. In the first table the first three rows
 are from ``make grt`` on one clock-tree layout. The last two followed the
 larger setup margins described in *l2_bank: setup at sign-off after routing*,
 and the last also the SRAM clock buffers of *l2_bank: clock tree and the SRAM
@@ -34,7 +34,7 @@ Metal1 to Metal5             density   first route         after repair
 
 At ``FAIL_LOG_DEPTH`` 6, with the slow corner's capacitance scaled as in
 *l2_bank: fail-log depth 6 and the slow corner's wire capacitance*, where the
-last column counts the loops that ``check_wiring`` then found after detailed
+last column counts the loops that the wiring check then found after detailed
 routing:
 
 ============================ ========= =============== =============== =======

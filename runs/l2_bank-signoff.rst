@@ -1,59 +1,63 @@
-l2_bank: whole sign-off run on the routed partition
-===================================================
+l2_bank: whole sign-off runs on the routed partition
+====================================================
 
-The routed ``l2_bank`` (flow through ``make all``, hold margin 0.15 ns) was
-judged by one whole ``signoff run signoff/l2_bank.toml -j 4 --record``, which
-took 11.5 minutes and wrote ``build/signoff/l2_bank/report.json``. An earlier
-whole run on the layout with a hold margin of 0.10 ns took 12.5 minutes and
-gave the same verdict on every check. The verdict is ``SIGNOFF FAIL``, with 18
-checks passed. Every failure comes from the design description or from the
-sign-off configuration, not from the layout.
+The routed ``l2_bank`` was judged by three whole runs of
+``signoff run signoff/l2_bank.toml -j 4``. The last one, on the layout at
+``FAIL_LOG_DEPTH`` 6 (flow through ``make all``, sign-off ``--only`` run
+``l2_bank.route7``), took 16 minutes, ran with ``--record`` and wrote
+``build/signoff/l2_bank/report.json`` and the row in ``runs/signoff.csv``. Its
+verdict is ``SIGNOFF FAIL`` with 25 checks passed and three failed: coverage
+and mutants, which judge the testbench, and sdc, which judges the port budgets
+that the configuration lists. Every check that reads the layout passed.
 
-Layout checks
--------------
+Last run, layout and timing
+---------------------------
 
-All checks that read the layout passed:
-
-============== ======================= =========================================
+============== ======================= ==============================================
 check          items                   figures
-============== ======================= =========================================
-placement      3 of 3                  14,949 cells, 294,354 um2, 55.1%
+============== ======================= ==============================================
+placement      3 of 3                  16,930 cells, 345,148 um2, 55.1%
 grid           7 of 7
 antenna        1 of 1
-routing        6 of 6                  1.631 m of wire, 0 router violations
-drc            3 of 3                  kit deck with the extra rules, 684 s
+routing        6 of 6                  1.874 m of wire, 134,295 vias, 0 violations
+drc            3 of 3                  kit deck with the extra rules
 lvs            11 of 11                SRAMs as the kit's black boxes
+power          3 of 3                  28.1 mW, 15.3 mW of it in the SRAMs
+ir             2 of 2                  0.042% (0.5 mV), limit 1.5%
 parasitics     3 of 3
 corners        15 of 15
-slack          63 of 63                setup +0.631 ns, hold +0.051 ns
+slack          63 of 63                setup +0.619 ns, hold +0.092 ns
 electrical     28 of 28
-clocks         15 of 15                skew 0.122 ns, port skew 0.079 ns
+clocks         15 of 15                latency 1.520 ns, skew 0.107 ns, 55 ps slew
 constrained    26 of 26
 exceptions     3 of 3
 crossings      4 of 4
 equiv          6 of 6                  with ``scan_en`` at 0
-============== ======================= =========================================
+rtl            7 of 7
+gatesim        2 of 2
+bench          4 of 4                  14.72 GB/s, read latency 4 cycles
+design, size   14 of 14, 2 of 2        10,804 synthesized cells
+structure      6 of 6
+macros         11 of 11
+============== ======================= ==============================================
 
-The DRC run notes that density was not checked and that the SRAMs are black
-boxes. Equivalence and the rtl check compare only with ``scan_en`` at 0, and
-leave the 14 chain outputs out.
+The IR drop is static, with the supplies ideal at the 34 TopMetal1 pin shapes
+of each net. DRC did not check density, and LVS and DRC treat the SRAMs as
+black boxes.
 
-Failures
---------
+Last run, failures
+------------------
 
-``design``, ``bench``, ``coverage``, ``mutants``, ``gatesim``, ``rtl``,
-``macros``, ``power`` and ``ir`` stopped at the design description, which
-names a file that is not in the work tree::
+``coverage`` and ``mutants`` judge the testbench that runs the partition
+where it stands in the tile::
 
-    FAIL  design       2 of 4 items passed, 0 s
-            fail files: 1 named files do not exist: rtl/cells/clock_icg.sv
-    ERROR macros       9 of 11 items passed, 47 s
-            error model/RM_IHPSG13_1P_512x64_c2_bm_bist: the design's files: there is no file rtl/cells/clock_icg.sv
+    fail lines: 69.264 % (at least 90), 160 of 231 covered; not rtl/bank/bank_readout.sv:48, ...
+    fail branches: 56.818 % (at least 90), 50 of 88 covered; ...
+    fail all: 33.333 % (at least 85), 10 of 30 caught (0 others proved equivalent)
+    fail control: 35 % (at least 70), 7 of 20 caught (0 others proved equivalent, 3 set aside)
 
-So the power of the workload and the static IR drop were not judged at all.
-
-``sdc`` failed six items, because the sign-off configuration gives port
-budgets only for the bank ports in ``full``::
+``sdc`` failed six items, because the configuration gives port budgets only
+for the bank ports in ``full``::
 
     fail input_delay/full: bist_background[0], bist_background[1], bist_clear and 50 more: no [[timing.port]] gives input_ns (the SDC has [0, 4.348] ns against the mean clock arrival at slow_1p08V_125C); chain_in[0], chain_in[10], chain_in[11] and 11 more: no [[timing.port]] gives input_ns (the SDC has [0, 5.218] ns against the mean clock arrival at slow_1p08V_125C)
 
@@ -61,13 +65,26 @@ The other five items are ``output_delay/full`` and the input and output
 delays of ``safe`` and ``shift``, where the bank ports have no entry either
 (the SDC has 8.3 ns in ``safe`` and 16.3 ns in ``shift``).
 
-The first run wrote no row to ``runs/signoff.csv``, so its ``record`` check
-failed. This run wrote the row (``--record``), and the check then had nothing
-to compare with.
+Earlier runs
+------------
 
-Not run or not judged
----------------------
+The two earlier whole runs were on the layout at depth 4, with hold margins of
+0.10 and 0.15 ns. Both failed the same way: the design description then named
+``rtl/cells/clock_icg.sv``, which was not in the work tree, so design, bench,
+coverage, mutants, gatesim, rtl, macros, power and ir could not run. Their
+layout checks passed as in the last run.
 
-Power, IR drop, the testbench on RTL and netlists, coverage, mutants and the
-RTL proof did not run, as above. Density fill is not part of the layout. The
-skew across the tile, which needs the top, is not judged at this level.
+============================ ================= ================= =================
+figure                       whole run 1       whole run 2       whole run 3
+============================ ================= ================= =================
+fail-log depth               4                 4                 6
+setup, worst                 +0.619 ns         +0.631 ns         +0.619 ns
+hold, worst                  +0.024 ns         +0.051 ns         +0.092 ns
+cell area                    292,296 um2       294,354 um2       345,148 um2
+DRC, LVS                     pass, pass        pass, pass        pass, pass
+checks passed                18                18                25
+time                         12.5 min          11.5 min          16 min
+============================ ================= ================= =================
+
+Not judged at this level: the skew and timing across the tile, and the
+partition's Liberty against its layout, which the top's runs read.

@@ -9,7 +9,6 @@ module tb_l2_data_tile;
   import l2_tile_model_pkg::*;
 
   // Allowances of the testbench where the interface gives no figure
-  localparam int READY_FALL_CYCLES = 8;
   localparam int BIST_TAKE_CYCLES = 64;
   localparam int RESET_MARGIN_RING_CYCLES = 4;
   localparam int CAPTURE_SETTLE_SLACK = 4;
@@ -18,6 +17,10 @@ module tb_l2_data_tile;
   localparam real SWITCH_TIMEOUT_NS = 3000.0;
   localparam real WATCHDOG_NS = 4_000_000.0;
   localparam real RESET_MIN_NS = RESET_MIN_RING_CYCLES * RING_PERIOD_NS;
+
+  // Forced switch after the PLL stops: 5 ref_clk periods to notice, 3 for the ref_clk leg, one for phase
+  localparam real PLL_IDLE_SWITCH_NS = 9 * REF_PERIOD_NS;
+  localparam real PLL_SHORT_GAP_NS = 1.5 * REF_PERIOD_NS;
 
   localparam logic [1:0] OP_R0 = 2'b00;
   localparam logic [1:0] OP_R1 = 2'b01;
@@ -285,6 +288,7 @@ module tb_l2_data_tile;
   request_t directed [BANKS][$];
   expected_t expected [BANKS][$];
   bit bank_check [BANKS];
+  bit bank_hold [BANKS];
   bit random_traffic [BANKS];
   int density = 100;
   int write_percent = 50;
@@ -475,6 +479,13 @@ module tb_l2_data_tile;
     endcase
   endtask
 
+  // In mission use req_ready moves only at a rising edge of l2_clk
+  for (genvar b = 0; b < BANKS; b++) begin : g_ready_edge
+    always @(req_ready[b])
+      if (bank_check[b] && ready_mode[b] != READY_FREE && test_mode === 1'b0 && l2_clk !== 1'b1)
+        fail($sformatf("bank %0d: req_ready changed to %b away from a rising edge of l2_clk", b, req_ready[b]));
+  end
+
   // All banks leave and enter a core reset on the same edge
   function automatic void check_lockstep();
     if (!reset_lockstep)
@@ -494,6 +505,8 @@ module tb_l2_data_tile;
   task automatic drive_bank(int b);
     bit taken;
     taken = 1'b0;
+    if (bank_hold[b])
+      return;
     if (bank_check[b] && req_valid[b] === 1'b1) begin
       if ($isunknown(req_ready[b]))
         fail($sformatf("bank %0d: req_ready unknown with a request", b));
@@ -817,10 +830,12 @@ module tb_l2_data_tile;
                                   output bit answered, output logic [1:0] status, output logic [31:0] value);
     response_t response;
     register_read_t expect_read;
+    register_read_t before_read;
     real first_time;
     real last_time;
     int window;
     bit ring_side;
+    before_read = model.read_register(address);
     ring_transact(kind, address, data, answered, response, first_time);
     status = 2'bxx;
     value = 'x;
@@ -872,12 +887,26 @@ module tb_l2_data_tile;
       alternative.delete(address);
       return;
     end
-    if (window == 2 && !ring_side)
+    // Served either before the core reset took it or after
+    if (window == 2 && !ring_side) begin
+      if (!read_matches(value, expect_read) && !read_matches(value, before_read))
+        fail($sformatf("read of %h in a core reset returned %h, expected %h or %h", address, value,
+                       before_read.value, expect_read.value));
       return;
+    end
+    if (model.program_open(address)) begin
+      if (!model.program_read_ok(address, value))
+        fail($sformatf("read of %h returned %h while a program ran", address, value));
+      return;
+    end
     if ((value & ~expect_read.unknown) !== (expect_read.value & ~expect_read.unknown))
       fail($sformatf("read of %h returned %h, expected %h (mask %h)", address, value, expect_read.value,
                      ~expect_read.unknown));
   endtask
+
+  function automatic bit read_matches(logic [31:0] value, register_read_t expected);
+    return (value & ~expected.unknown) === (expected.value & ~expected.unknown);
+  endfunction
 
   // Every transaction runs through one process, so that its checks are built once
   logic [1:0] call_kind;
@@ -970,7 +999,7 @@ module tb_l2_data_tile;
     for (int b = 0; b < BANKS; b++) begin
       if (bank_check[b]) begin
         ready_mode[b] = READY_FALL;
-        ready_deadline[b] = l2_edge + READY_FALL_CYCLES;
+        ready_deadline[b] = l2_edge + CORE_READY_FALL_CYCLES;
       end
     end
   endtask
@@ -986,7 +1015,7 @@ module tb_l2_data_tile;
       bist_pending[b] = 1'b0;
       if (bank_check[b]) begin
         ready_mode[b] = READY_RISE;
-        ready_deadline[b] = l2_edge + CORE_READY_CYCLES + 1;
+        ready_deadline[b] = l2_edge + CORE_READY_CYCLES;
       end
     end
   endtask
@@ -1097,6 +1126,50 @@ module tb_l2_data_tile;
     pll_run = 1'b1;
   endtask
 
+  real pll_last_edge;
+  always @(posedge pll_clk or negedge pll_clk)
+    pll_last_edge = $realtime;
+
+  // A stopped PLL hands the core to ref_clk no sooner than 4 ref_clk cycles and no later than the forced switch
+  task automatic check_forced_switch(logic level, string what);
+    real stopped;
+    real delay;
+    stop_pll(level);
+    #(0.5);
+    stopped = pll_last_edge;
+    fork
+      @(posedge l2_clk);
+      #(2.0 * PLL_IDLE_SWITCH_NS);
+    join_any
+    disable fork;
+    delay = $realtime - stopped;
+    if (delay >= 2.0 * PLL_IDLE_SWITCH_NS || delay > PLL_IDLE_SWITCH_NS ||
+        delay < (PLL_IDLE_REF_CYCLES - 1) * REF_PERIOD_NS || ref_clk !== 1'b1)
+      fail($sformatf("%s: first l2_clk edge %.3f ns after the last pll_clk edge", what, delay));
+    if (delay > forced_switch_max)
+      forced_switch_max = delay;
+    wait_core_period(REF_PERIOD_NS, what);
+  endtask
+
+  real forced_switch_max;
+
+  // A pause of the PLL well under the detector's window leaves the core on pll_clk
+  task automatic check_short_pll_gap(logic level);
+    real restarted;
+    stop_pll(level);
+    #(PLL_SHORT_GAP_NS);
+    restarted = $realtime;
+    start_pll();
+    fork
+      @(posedge l2_clk);
+      #(4.0 * pll_period);
+    join_any
+    disable fork;
+    if ($realtime - restarted > pll_period + 0.01 || pll_clk !== 1'b1)
+      fail($sformatf("a %.0f ns pause of pll_clk moved the core clock", PLL_SHORT_GAP_NS));
+    expect_core_period(pll_period, 4, "after a short pause of pll_clk");
+  endtask
+
   // ---------------------------------------------------------------------
   // BIST
 
@@ -1198,7 +1271,7 @@ module tb_l2_data_tile;
     ring_check_read(bank_register(b, WIN_MISR_HIGH));
     for (int e = 0; e < FAIL_LOG_DEPTH; e++) begin
       ring_check_read(bank_register(b, WIN_LOG + 7'(e * WIN_LOG_STRIDE)));
-      if (with_bits && e < model.bank[b].log_count)
+      if (with_bits)
         for (int k = 0; k < LOG_BIT_WORDS; k++)
           ring_check_read(bank_register(b, WIN_LOG + 7'(e * WIN_LOG_STRIDE + 1 + k)));
     end
@@ -1258,6 +1331,61 @@ module tb_l2_data_tile;
 
   int saturation_start [BANKS];
 
+  function automatic int data_bit_of(logic [7:0] column);
+    for (int j = 0; j < 64; j++)
+      if (data_column(j) == column)
+        return j;
+    return -1;
+  endfunction
+
+  // Two codeword positions of word w whose columns add up to an even syndrome of weight 2, 4 or 6
+  function automatic void syndrome_pair(int w, logic [7:0] syndrome, output int first, output int second);
+    logic [7:0] low;
+    int k;
+    k = 0;
+    while (!syndrome[k])
+      k++;
+    if ($countones(syndrome) == 2) begin
+      first = 256 + 8 * w + k;
+      second = 256 + 8 * w + $clog2(int'(syndrome ^ 8'(1 << k)) + 1) - 1;
+    end else if ($countones(syndrome) == 4) begin
+      first = 256 + 8 * w + k;
+      second = 64 * w + data_bit_of(syndrome ^ 8'(1 << k));
+    end else begin
+      low = '0;
+      for (int i = 0; i < 8 && $countones(low) < 3; i++)
+        low[i] = syndrome[i];
+      first = 64 * w + data_bit_of(low);
+      second = 64 * w + data_bit_of(syndrome ^ low);
+    end
+  endfunction
+
+  // Every even syndrome of weight 2, 4 or 6 in every word of every bank, each from one double error
+  task automatic double_error_sweep();
+    int row [BANKS];
+    int first;
+    int second;
+    for (int b = 0; b < BANKS; b++)
+      row[b] = 0;
+    for (int w = 0; w < WORDS; w++) begin
+      for (int value = 1; value < 256; value++) begin
+        if ($countones(8'(value)) % 2 == 0 && $countones(8'(value)) < 8) begin
+          for (int b = 0; b < BANKS; b++) begin
+            syndrome_pair(w, 8'(value), first, second);
+            ring_write(REG_INJECT, inject_word(first, second, 1'b1, b, 1'b1));
+            bank_write(b, row[b], random_data());
+            row[b]++;
+          end
+        end
+      end
+    end
+    quiesce();
+    for (int b = 0; b < BANKS; b++)
+      for (int r = 0; r < row[b]; r++)
+        bank_read(b, r);
+    quiesce();
+  endtask
+
   task automatic test_ecc();
     int pairs [$];
     set_rate(1'b1);
@@ -1275,6 +1403,7 @@ module tb_l2_data_tile;
               190, 281, 31, 257};
     for (int i = 0; i + 1 < pairs.size(); i += 2)
       inject_and_check((i / 2) % BANKS, pairs[i], pairs[i+1], 1'b1, i % 6 == 0);
+    double_error_sweep();
 
     // writes accepted while the INJECT request is still arriving are not injected
     for (int i = 0; i < 4; i++) begin
@@ -1387,23 +1516,47 @@ module tb_l2_data_tile;
         bank_read(b, row * 101);
     quiesce();
 
-    // rows planted by mission writes between two programs
-    planted = '{5, 100, 101, 300, 511};
-    foreach (planted[i])
-      bank_write(2, planted[i], random_data());
-    bank_write(1, 42, random_data());
+    // rows planted by mission writes between two programs, a different set in each bank
+    // Three rows fail twice each and fill the log exactly, without overflow, except in bank 1.
+    for (int b = 0; b < BANKS; b++) begin
+      planted.delete();
+      for (int i = 0; i < (b == 1 ? 1 : 3); i++)
+        planted.push_back((b * 131 + i * 37 + $urandom_range(20)) % ROWS);
+      if (b == 1)
+        planted.push_back(42);
+      foreach (planted[i])
+        bank_write(b, planted[i], random_data());
+    end
     quiesce();
     bist_program('{march_element(1'b0, BACKGROUND_CHECKERBOARD, '{OP_R0}),
                    march_element(1'b1, BACKGROUND_CHECKERBOARD, '{OP_R0, OP_W1, OP_R1, OP_W0})});
-    bist_run(4'b1111);
+    bist_start(4'b1111);
+    for (int b = 0; b < BANKS; b++) begin
+      ring_check_read(bank_register(b, WIN_STATUS));
+      ring_check_read(bank_register(b, WIN_MISR_LOW));
+      ring_check_read(bank_register(b, WIN_LOG + 7'(WIN_LOG_STRIDE + 1 + b)));
+    end
+    wait_l2(model.program_cycles());
+    bist_wait_end();
     ring_check_read(REG_BIST_STATUS);
-    check_bank_results(0, 1'b0);
-    check_bank_results(1, 1'b1);
-    check_bank_results(2, 1'b1);
-    check_bank_results(3, 1'b0);
+    for (int b = 0; b < BANKS; b++)
+      check_bank_results(b, 1'b1);
     for (int b = 0; b < BANKS; b++)
       bank_read(b, 42);
     quiesce();
+
+    // every log bit seen both ways: a checkerboard read over solid 0, walked up and then down
+    bist_program('{march_element(1'b0, BACKGROUND_SOLID, '{OP_W0}),
+                   march_element(1'b0, BACKGROUND_CHECKERBOARD, '{OP_R0})});
+    bist_run(4'b1111);
+    for (int b = 0; b < BANKS; b++)
+      check_bank_results(b, 1'b1);
+    bist_program('{march_element(1'b0, BACKGROUND_SOLID, '{OP_W0}),
+                   march_element(1'b1, BACKGROUND_SOLID, '{OP_W0}),
+                   march_element(1'b1, BACKGROUND_CHECKERBOARD, '{OP_R0})});
+    bist_run(4'b1111);
+    for (int b = 0; b < BANKS; b++)
+      check_bank_results(b, 1'b1);
 
     // sixteen elements, the last of which fails on every row
     begin
@@ -1421,7 +1574,7 @@ module tb_l2_data_tile;
     end
     bist_run(4'b0011);
     check_bank_results(0, 1'b1);
-    check_bank_results(1, 1'b0);
+    check_bank_results(1, 1'b1);
     check_bank_results(2, 1'b0);
     bist_program('{march_element(1'b0, BACKGROUND_ROW_STRIPES, '{OP_W1, OP_R1, OP_W0, OP_R0})});
     bist_run(4'b0100);
@@ -1450,6 +1603,13 @@ module tb_l2_data_tile;
     if (value[0] !== 1'b1)
       fail("bank 0 STATUS does not show it owned by BIST");
     ring_check_read(bank_register(2, WIN_STATUS));
+    for (int b = 0; b < 2; b++) begin
+      ring_check_read(bank_register(b, WIN_MISR_LOW));
+      ring_check_read(bank_register(b, WIN_MISR_HIGH));
+      ring_check_read(bank_register(b, WIN_LOG));
+      ring_check_read(bank_register(b, WIN_LOG + 7'(WIN_LOG_STRIDE + 4)));
+      ring_check_read(REG_BIST_STATUS);
+    end
     wait_l2(model.program_cycles());
     bist_wait_end();
     for (int b = 0; b < BANKS; b++)
@@ -1587,6 +1747,23 @@ module tb_l2_data_tile;
     join
     ring_check_read(REG_ID);
     wait_core_period(REF_PERIOD_NS, "ring reset in a response");
+
+    // a ring reset while the core holds a read, then a core reset with nothing outstanding
+    for (int k = 2; k < 10; k++) begin
+      fork
+        ring_check_read(REG_ELEMENT + 10'd7);
+        begin
+          @(ring_packet_ends);
+          wait_ring(k);
+          ring_reset_pulse(RESET_MIN_NS);
+        end
+      join
+      wait_ring(RING_RESPONSE_CYCLES);
+      core_reset_pulse(RESET_MIN_NS);
+      wait_core_served();
+      ring_check_read(REG_ID);
+      ring_write(REG_ELEMENT + 10'd7, 32'(k * 97));
+    end
     quiesce();
   endtask
 
@@ -1725,15 +1902,23 @@ module tb_l2_data_tile;
 
     // pll_clk stopping in full
     set_rate(1'b1);
-    stop_pll(1'b0);
-    wait_core_period(REF_PERIOD_NS, "pll_clk stopped low");
+    check_forced_switch(1'b0, "pll_clk stopped low");
     write_elements(2);
     start_pll();
     wait_core_period(pll_period, "pll_clk restarted");
-    stop_pll(1'b1);
-    wait_core_period(REF_PERIOD_NS, "pll_clk stopped high");
+    check_forced_switch(1'b1, "pll_clk stopped high");
     start_pll();
     wait_core_period(pll_period, "pll_clk restarted");
+    for (int i = 0; i < 6; i++) begin
+      wait_l2($urandom_range(40));
+      check_short_pll_gap(1'(i));
+    end
+    for (int i = 0; i < 4; i++) begin
+      #($urandom_range(9000) * 0.001);
+      check_forced_switch(1'(i), "pll_clk stopped at a random phase");
+      start_pll();
+      wait_core_period(pll_period, "pll_clk restarted");
+    end
 
     // and in the middle of a switch
     ring_write(REG_RATE, 32'h0);
@@ -1772,6 +1957,7 @@ module tb_l2_data_tile;
     for (int e = 0; e < MAX_ELEMENTS; e++)
       ring_check_read(REG_ELEMENT + 10'(e));
     quiesce();
+    $display("forced switch began at most %.3f ns after the last pll_clk edge", forced_switch_max);
   endtask
 
   task automatic test_safe();
@@ -1873,6 +2059,21 @@ module tb_l2_data_tile;
       if (i % 3 == 0)
         ring_write(noreg[i], $urandom);
     end
+
+    // answers whose status alternates, so that a header taken from the previous response shows
+    // Rate switches between them move the core's phase against ring_clk.
+    for (int i = 0; i < 48; i++) begin
+      if (i % 3 == 0)
+        ring_write(REG_RATE, 32'((i / 3) % 2));
+      ring_check_read(noreg[i % noreg.size()]);
+      case (i % 4)
+        0: ring_check_read(REG_ID);
+        1: ring_check_read(REG_BIST_STATUS);
+        2: ring_check_read(bank_register(i % 4, WIN_STATUS));
+        default: ring_check_read(REG_ELEMENT + 10'(i % 16));
+      endcase
+    end
+    set_rate(1'b1);
 
     // packets that this tile does not take
     for (int i = 0; i < 24; i++) begin
@@ -2032,6 +2233,139 @@ module tb_l2_data_tile;
     wait_core_served();
   endtask
 
+  // Wait for a low phase of the mission clock, so that the mode mux switches between two low clocks
+  task automatic mission_clock_low();
+    if (model.rate[0] && pll_run)
+      @(negedge pll_clk);
+    else
+      @(negedge ref_clk);
+    #(0.5);
+  endtask
+
+  // A ring write in test mode, where the ring side runs on shift_clk
+  task automatic shift_ring_write(logic [9:0] address, logic [31:0] data);
+    logic [7:0] bytes [$];
+    logic [7:0] response [$];
+    l2_tile_model::request_bytes(KIND_WRITE, address, data, bytes);
+    foreach (bytes[i]) begin
+      @(posedge shift_clk);
+      #(1.0);
+      ring_in_valid = 1'b1;
+      ring_in_data = bytes[i];
+    end
+    @(posedge shift_clk);
+    #(1.0);
+    ring_in_valid = 1'b0;
+    for (int cycle = 0; cycle < RING_RESPONSE_CYCLES + 8 && response.size() < 5; cycle++) begin
+      @(negedge shift_clk);
+      if (ring_out_valid === 1'b1)
+        response.push_back(ring_out_data);
+      else if (response.size() != 0)
+        break;
+    end
+    if (response.size() != 5 || response[0] !== l2_tile_model::response_header(STATUS_OK) ||
+        {response[4], response[3], response[2], response[1]} !== data)
+      fail($sformatf("write of %h in test mode: %0d response bytes, header %h", address, response.size(),
+                     response.size() ? response[0] : 8'hxx));
+    repeat (4) begin
+      @(negedge shift_clk);
+      if (ring_out_valid !== 1'b0)
+        fail($sformatf("write of %h in test mode: more than one response", address));
+    end
+  endtask
+
+  // A visit to test mode with scan_en held low. The core then sees only its capture pulses and no flop
+  // shifts, so the state the visit leaves is defined on netlists too. With direct_reset a core reset is
+  // applied while the capture clock is held, where it acts at once and with no drain, with a read
+  // taken on every bank at the last pulse and BIST running wherever it was.
+  task automatic capture_visit(bit direct_reset);
+    int pulses;
+    int settle;
+    int base;
+    real start;
+    pulses = model.capture[2:0] == 3'd0 ? 1 : int'(model.capture[2:0]);
+    settle = int'(model.capture[15:8]);
+    for (int b = 0; b < BANKS; b++)
+      random_traffic[b] = 1'b0;
+    while (!(bank_idle(0) && bank_idle(1) && bank_idle(2) && bank_idle(3)))
+      @(posedge ref_clk);
+    wait_l2(2);
+    wait_ring(4);
+    @(negedge l2_clk);
+    for (int b = 0; b < BANKS; b++) begin
+      bank_check[b] = 1'b0;
+      ready_mode[b] = READY_FREE;
+      if (direct_reset) begin
+        bank_hold[b] = 1'b1;
+        req_valid[b] = 1'b1;
+        req_write[b] = 1'b0;
+        req_row[b] = 9'(b * 67 + 3);
+      end
+    end
+    ring_check = 1'b0;
+    phase_check = 1'b0;
+    #(0.5);
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    base = l2_rises;
+    start = $realtime;
+    #((settle + pulses + CAPTURE_SETTLE_SLACK + 12) * pll_period);
+    if (l2_rises - base != pulses)
+      fail($sformatf("%0d capture pulses with scan_en held low, expected %0d", l2_rises - base, pulses));
+
+    if (direct_reset) begin
+      core_rst_n = 1'b0;
+      core_fall_times.push_back($realtime);
+      core_rise_times.push_back(1.0e12);
+      #(1.0);
+      for (int b = 0; b < BANKS; b++)
+        if (req_ready[b] !== 1'b0)
+          fail($sformatf("bank %0d: req_ready %b at once after core_rst_n fell in test mode", b, req_ready[b]));
+      #(RESET_MIN_NS);
+      core_rst_n = 1'b1;
+      model.core_reset();
+      alternative.delete();
+      bist_active = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        bist_pending[b] = 1'b0;
+        expected[b].delete();
+        directed[b].delete();
+        req_valid[b] = 1'b0;
+        bank_hold[b] = 1'b0;
+      end
+      #(2.0 * SHIFT_PERIOD_NS);
+      for (int b = 0; b < BANKS; b++)
+        if (req_ready[b] !== 1'b0)
+          fail($sformatf("bank %0d: req_ready %b after a core reset in test mode, with no clock", b, req_ready[b]));
+      if (l2_rises - base != pulses)
+        fail("l2_clk pulsed while the capture clock was held");
+    end else begin
+      // RATE and CAPTURE writes are answered but not applied
+      shift_ring_write(REG_CAPTURE, ~model.capture & CAPTURE_MASK);
+      shift_ring_write(REG_RATE, ~model.rate & RATE_MASK);
+      if (l2_rises - base != pulses)
+        fail("l2_clk pulsed while the capture clock was held");
+    end
+
+    mission_clock_low();
+    test_mode = 1'b0;
+    reset_event_edge = l2_edge;
+    if (direct_reset)
+      core_rise_times[core_rise_times.size() - 1] = $realtime;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_check[b] = 1'b1;
+      ready_mode[b] = direct_reset ? READY_RISE : READY_HIGH;
+      ready_deadline[b] = l2_edge + CORE_READY_CYCLES;
+    end
+    ring_check = 1'b1;
+    wait_l2(2);
+    phase_check_on();
+    if (direct_reset)
+      wait_core_served();
+    else
+      wait_ring(4);
+  endtask
+
   task automatic test_capture();
     logic [31:0] settings [$];
     traffic(1'b1, 100, 50);
@@ -2060,6 +2394,45 @@ module tb_l2_data_tile;
     wait_l2(50);
     traffic(1'b1, 100, 50);
     wait_l2(100);
+    quiesce();
+
+    // a capture-only visit keeps the core as it was
+    ring_write(REG_ELEMENT + 10'd5, 32'h0000_1A5B);
+    ring_write(REG_BIST_LENGTH, 32'h0000_0009);
+    ring_write(REG_INJECT, inject_word(123, 45, 1'b1, 2, 1'b1));
+    traffic(1'b1, 100, 50);
+    wait_l2(40);
+    capture_visit(1'b0);
+    ring_check_read(REG_ELEMENT + 10'd5);
+    ring_check_read(REG_BIST_LENGTH);
+    ring_check_read(REG_INJECT);
+    for (int b = 0; b < BANKS; b++)
+      for (int row = 0; row < 4; row++)
+        bank_read(b, row * 127);
+    bank_write(2, 17, random_data());
+    bank_read(2, 17);
+    quiesce();
+    ring_check_read(REG_INJECT);
+
+    // a direct reset in test mode with reads in flight and a program running on bank 0
+    bist_program('{march_element(1'b0, BACKGROUND_ROW_STRIPES, '{OP_R0}),
+                   march_element(1'b0, BACKGROUND_ROW_STRIPES, '{OP_R0}),
+                   march_element(1'b0, BACKGROUND_ROW_STRIPES, '{OP_R0}),
+                   march_element(1'b0, BACKGROUND_ROW_STRIPES, '{OP_R0})});
+    ring_write(REG_CAPTURE, 32'h0000_0806);
+    quiesce();
+    bist_start(4'b0001);
+    capture_visit(1'b1);
+    ring_check_read(REG_BIST_STATUS);
+    for (int b = 0; b < BANKS; b++)
+      check_bank_results(b, 1'b0);
+    ring_check_read(REG_ELEMENT + 10'd0);
+    ring_check_read(REG_BIST_LENGTH);
+    for (int b = 1; b < BANKS; b++)
+      for (int row = 0; row < 4; row++)
+        bank_read(b, row * 127);
+    traffic(1'b1, 100, 50);
+    wait_l2(200);
     quiesce();
   endtask
 

@@ -46,6 +46,13 @@ switch $mode {
         set_case_analysis 1 [get_ports test_mode]
         # Same reason as above.
         set_case_analysis 1 [get_ports scan_en]
+        # The rate mux output is not used while the chains shift. Its legs are held as in
+        # full mode, so that the ref_clk-side pll_allowed is not timed as a gate of pll_clk.
+        set_case_analysis 1 [get_pins $pll_leg_gate/B]
+        # Same reason as above.
+        set_case_analysis 1 [get_pins $pll_leg_gate/C]
+        # Same reason as above, for the idle leg.
+        set_case_analysis 0 [get_pins $ref_leg_gate/B]
     }
 }
 
@@ -91,8 +98,10 @@ set_output_delay -clock $l2_clock -max $bank_budget $bank_outputs
 set_output_delay -clock $l2_clock -min -0.6 $bank_outputs
 
 # ring interface
+# While the chains shift, the ring side runs on shift_clk through its test clock mux, so the
+# ring ports count from that clock in shift mode.
 source /opt/signoff/sdc.tcl
-set ring_side [at_mean_arrival ring_clk]
+set ring_side [at_mean_arrival [expr {$mode eq "shift" ? "shift_clk" : "ring_clk"}]]
 set_input_delay {*}$ring_side -max 20.0 [get_ports ring_in_*]
 set_input_delay {*}$ring_side -min 0.0 [get_ports ring_in_*]
 set_output_delay {*}$ring_side -max 20.0 [get_ports ring_out_*]
@@ -148,12 +157,15 @@ set_false_path -hold -to $pointer_syncs
 # ring FIFO storage
 # An entry is read only after its write pointer has passed the synchronizers, two cycles of
 # the reading clock after the write, so the read paths get the same bound and no hold check.
+# The request entries are named by the core registers that read them, since in shift mode
+# the last entry on chain 63 also reaches scan_out, which keeps its port budget.
 set core_clock [get_clocks ${core_master}_core]
 set ring_side_clock [get_clocks [expr {$mode eq "shift" ? "shift_clk" : "ring_clk"}]]
 set request_entries [get_cells u_request_fifo.memory*]
-set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_clock
+set core_registers [all_registers -clock $core_clock]
+set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_registers
 # Same reason as above.
-set_false_path -hold -from $request_entries -to $core_clock
+set_false_path -hold -from $request_entries -to $core_registers
 set response_entries [get_cells u_response_fifo.memory*]
 # Same reason as above, for the response FIFO, which the ring side reads.
 set_max_delay 8.0 -ignore_clock_latency -from $response_entries -to $ring_side_clock

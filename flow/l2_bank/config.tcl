@@ -83,7 +83,8 @@ set setup_margin_tree 0.20
 set setup_margin_routed 0.40
 
 # global routing
-# Metal2 carries the cells' pin access and is cut most; Metal5 also carries the SRAM straps.
+# Metal1 to Metal3 carry the cells' pin access and are cut most. Metal5 also carries the SRAM
+# straps.
 set layer_adjustments {Metal1 0.30 Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10

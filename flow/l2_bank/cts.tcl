@@ -13,8 +13,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # tree
-clock_tree_synthesis -sink_clustering_size $tree_leaf_size -max_skew $tree_max_skew \
-    -max_sink_slew $tree_sink_slew
+clock_tree_synthesis -sink_clustering_size $tree_leaf_size {*}[clock_tree_bounds $tree_max_skew $tree_sink_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt

@@ -2,8 +2,15 @@
 
 set design l2_data_tile
 set bank_master l2_bank
+set bank_clock_pin clk
 set bank_lef $::env(BANK_LEF)
 set bank_lib $::env(BANK_LIB)
+
+# The partition's timing views lie side by side, one a corner, named after the slow one.
+proc bank_view {corner} {
+    global bank_lib
+    string map [list _slow.lib _$corner.lib] $bank_lib
+}
 set site CoreSite
 
 # outline
@@ -21,8 +28,8 @@ set core_margin_y 11.34
 # 30 um allowed for each, so that a snapped edge never crosses the limit.
 set port_gap 20.0
 set bank_gap 20.0
-set bank_halo 5.0
-set least_row_length 20.0
+set bank_halo 2.0
+set least_row_length 15.0
 
 # pins
 # Metal3 on the vertical edges and Metal2 on the horizontal ones, so that each pin lies on
@@ -38,6 +45,7 @@ set rail_width 0.44
 set strap_width 4.0
 set strap_spacing 4.0
 set strap_pitch 60.0
+set strap_clearance 3.0
 
 # routing
 # Global routing keeps back part of the lower layers for the detailed router, which then
@@ -68,3 +76,72 @@ set synchronizer_first_stages {*.first *.first$*}
 
 # placement
 set place_density 0.55
+
+# clock source
+# The rate mux and the clock controller are held in a region beside the clock pins on the
+# south edge, where the trunk to the notch corner starts.
+set clock_source_cells {u_rate_mux.* u_clock_control.*}
+set clock_source_size {160.0 80.0}
+
+# port buffers
+# The outputs get the stronger buffer: flat timing reads some partition outputs only a few
+# picoseconds inside the bank budget, behind the partition's own hold padding. A delay cell on
+# each input in place of its buffer overflowed the channels at global route.
+set port_buffer_cell sg13g2_buf_2
+set output_buffer_cell sg13g2_buf_4
+set clock_port_buffer_cell sg13g2_buf_4
+set port_buffer_patterns {sg13g2_buf_*}
+
+# antenna diodes
+set antenna_cell sg13g2_antennanp
+set diode_least_span 60.0
+set antenna_margin 10
+
+# repair
+set corners {slow fast}
+set modes {full safe shift}
+set dont_use_cells {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
+# Hold repair may add more buffers than its default share of a fifth of the cells.
+set hold_margin 0.10
+set hold_buffer_percent 60
+
+# Flat timing read 2.9 ns from a partition's rst_n pin to its farthest reset pin with
+# recovery, where its timing view gives 1.76 ns of setup, so the top's share up to the pin is
+# held to 6 ns, which leaves about 4.2 ns to the pin.
+set bank_reset_pin rst_n
+set reset_pin_bound 6.0
+set setup_margin 0.20
+
+# clock tree
+# One trunk of strong buffers runs from the clock controller's output north and then east to
+# the notch corner, on Metal5 and TopMetal1. There one buffer a branch drives each partition
+# clock pin and the l2_clk buffer. The branches to banks 0 and 3 run the length of the port
+# channels unbuffered, since the channels hold no rows, and the near branches get delay
+# cells until all four pins and l2_clk arrive within the window. A strong buffer with its
+# small load is the finest delay step, and a weak one the coarse step.
+set trunk_cell sg13g2_buf_16
+set branch_cell sg13g2_buf_16
+set branch_delay_cells {sg13g2_buf_16 sg13g2_buf_1}
+set trunk_step 400.0
+set corner_inset 18.0
+set trunk_layers Metal5-TopMetal1
+# Global routes still read the trunk about 0.1 ns slower than extraction, as the run record
+# "l2_data_tile: clock trunk to the notch corner" shows.
+set trunk_route_allowance 0.10
+set l2_clock_buffer u_l2_clk_buffer.u_cell
+set pin_tolerance 0.04
+set tree_leaf_size 8
+set tree_max_skew 0.25
+set tree_sink_slew 0.30
+
+# The trunk and branch nets, found by the names of the buffers that drive them.
+proc trunk_nets {} {
+    get_nets -of_objects [get_pins -of_objects \
+        [get_cells {clock_trunk* clock_corner* clock_branch* clock_pin_delay*}] -filter "direction == output"]
+}
+
+# detailed route and fill
+# Plain fillers only: decap cells break the kit's rule M1.b.
+set route_threads 8
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -27,9 +27,11 @@ puts [format "outline: partition %.2f x %.2f um, quarter %.2f um, square %.2f um
 set die [list 0 0  $side 0  $side $quarter  $quarter $quarter  $quarter $side  0 $side]
 set low_x $core_margin_x
 set low_y $core_margin_y
+# The core reaches the notch edges, so that the port buffers stand in the channels right
+# between the notch pins and the partition pins.
 set core [list $low_x $low_y  [expr {$side - $low_x}] $low_y \
-    [expr {$side - $low_x}] [expr {$quarter - $low_y}]  [expr {$quarter - $low_x}] [expr {$quarter - $low_y}] \
-    [expr {$quarter - $low_x}] [expr {$side - $low_y}]  $low_x [expr {$side - $low_y}]]
+    [expr {$side - $low_x}] $quarter  $quarter $quarter \
+    $quarter [expr {$side - $low_y}]  $low_x [expr {$side - $low_y}]]
 initialize_floorplan -die_area $die -core_area $core -site $site
 source $platform/make_tracks.tcl
 
@@ -101,13 +103,11 @@ foreach inst $banks {
 }
 
 # rows and keep-outs
-# No cells in the port channels or between neighbouring banks: the bank wires cross the
-# channels straight, and the clock branches to banks 0 and 3 run along them. The rows left
-# there, and other slivers by the banks' corners, are too short for a strap to reach.
+# The port channels keep their rows for one buffer on each bank port and the hold delay of
+# the bank inputs. No cells go between neighbouring banks, and slivers by the banks' corners
+# are too short for a strap to reach.
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 set channels [list \
-    [list [microns [$box0 xMax]] $quarter $quarter $side] \
-    [list $quarter [microns [$box2 yMax]] $side $quarter] \
     [list [microns [$box1 xMin]] [microns [$box1 yMax]] [microns [$box1 xMax]] [microns [$box0 yMin]]] \
     [list [microns [$box2 xMax]] [microns [$box2 yMin]] [microns [$box3 xMin]] [microns [$box2 yMax]]]]
 foreach channel $channels {

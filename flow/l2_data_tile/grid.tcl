@@ -3,17 +3,18 @@
 source $::env(FLOW_DIR)/l2_data_tile/setup.tcl
 
 # supply nets
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
+connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # supply pins of a turned partition
 # The turned banks' TopMetal1 pins run east to west, and the tile's TopMetal2 straps are laid
 # exactly along them. Pitch, width and offset are read off bank 2 and must be regular. The
-# offset of a strap counts to its centre line.
+# offset of a strap counts to its centre line. Only the straps that span most of the bank
+# count: the partition's grid also leaves short stubs by its edge, which the macro grid's
+# vias reach wherever a strap crosses them.
 set turned [lindex [bank_instances] 2]
 set transform [$turned getTransform]
+set span [[$turned getBBox] dx]
 set centres {VDD {} VSS {}}
 set widths {}
 foreach net {VDD VSS} {
@@ -23,9 +24,7 @@ foreach net {VDD VSS} {
             set box [odb::Rect]
             $box init [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
             $transform apply $box
-            if {[$box dx] < [$box dy]} {
-                error "grid: a TopMetal1 $net pin of [$turned getName] is not horizontal"
-            }
+            if {[$box dx] < $span / 2} continue
             dict lappend centres $net [expr {([$box yMin] + [$box yMax]) / 2}]
             lappend widths [$box dy]
         }
@@ -46,24 +45,48 @@ foreach list [list $power $ground] {
         }
     }
 }
+# A pair starts with whichever net has the nearer partner above it, so that the pair fits
+# inside one pitch, as the grid builder requires.
 set first_power [lindex $power 0]
 set first_ground [lindex $ground 0]
-if {$first_ground < $first_power} {
-    set first_ground [expr {$first_ground + $pitch}]
+set ground_above [expr {($first_ground - $first_power) % $pitch}]
+if {2 * $ground_above <= $pitch} {
+    set first_net POWER
+    set first_strap $first_power
+    set pair_spacing [expr {$ground_above - $pin_width}]
+} else {
+    set first_net GROUND
+    set first_strap $first_ground
+    set pair_spacing [expr {$pitch - $ground_above - $pin_width}]
 }
-set pair_spacing [expr {$first_ground - $first_power - $pin_width}]
 set core_low_y [[$block getCoreArea] yMin]
-set strap_offset [expr {($first_power - $core_low_y) % $pitch}]
-puts [format "grid: TopMetal2 straps %.2f um wide, pitch %.2f um, spacing %.2f um, offset %.2f um" \
-    [microns $pin_width] [microns $pitch] [microns $pair_spacing] [microns $strap_offset]]
+set strap_offset [expr {($first_strap - $core_low_y) % $pitch}]
+puts [format "grid: TopMetal2 straps %.2f um wide, pitch %.2f um, spacing %.2f um, offset %.2f um, %s first" \
+    [microns $pin_width] [microns $pitch] [microns $pair_spacing] [microns $strap_offset] $first_net]
+
+# upright straps
+# The TopMetal1 pairs are placed so that one pair stands inside the port channel of banks 0
+# and 1, clear of the partitions, or the short rows of the port buffers there get no strap.
+lassign [bank_instances] bank0 bank1
+set quarter [microns [[$bank1 getBBox] yMin]]
+set channel_low [expr {[microns [[$bank0 getBBox] xMax]] + $strap_clearance}]
+set channel_high [expr {$quarter - $strap_clearance}]
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+if {$channel_low + $pair_width > $channel_high} {
+    error "grid: the port channel of banks 0 and 1 holds no TopMetal1 pair"
+}
+set core_low_x [microns [[$block getCoreArea] xMin]]
+set upright_offset [expr {fmod($channel_low + $strap_width / 2 - $core_low_x, $strap_pitch)}]
+puts [format "grid: TopMetal1 pairs at offset %.2f um, one in the port channel from %.2f um" \
+    $upright_offset $channel_low]
 
 # tile grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing \
-    -pitch $strap_pitch -offset 20.0
+    -pitch $strap_pitch -offset $upright_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width [microns $pin_width] -spacing [microns $pair_spacing] \
-    -pitch [microns $pitch] -offset [microns $strap_offset] -starts_with POWER
+    -pitch [microns $pitch] -offset [microns $strap_offset] -starts_with $first_net
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

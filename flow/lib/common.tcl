@@ -3,6 +3,11 @@
 set kit_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
+# The layout tool's own options and checks stand with the tool layer.
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
+
 # The flow platform's views come first, since sign-off reads the same ones; a macro that the
 # platform lacks comes from the kit.
 proc platform_or_kit {kind name suffix} {

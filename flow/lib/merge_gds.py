@@ -68,5 +68,8 @@ for info in list(layout.layer_infos()):
     top.shapes(drawing).insert(uncovered)
     copied += uncovered.count()
 
-layout.write(out)
+# No time stamps, so that the same DEF always gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("merge_gds: %s with %d cells, %d pin shapes on drawing datatypes" % (out, layout.cells(), copied))
