@@ -305,7 +305,10 @@ offset     name               access fields
 0x11+16e   ``LOG[e].BITS[k]`` RO     failing-bit vector ``[32k+31:32k]``, ``k`` = 0 to 8
 ========== ================== ====== ================================================================
 
-Log entries beyond ``STATUS.entries`` read as 0. Addresses that no table
+The tile reads a bank register as two 16-bit halves in successive cycles, so
+a read of ``STATUS``, ``MISR_*`` or ``LOG`` while a program runs may combine
+halves from two cycles. Their values are exact once ``BIST_STATUS.done`` is
+set. Log entries beyond ``STATUS.entries`` read as 0. Addresses that no table
 lists answer ``NOREG``.
 
 Core clock and rate switch

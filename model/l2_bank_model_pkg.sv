@@ -25,7 +25,6 @@ package l2_bank_model_pkg;
     bit bist_exact;
 
     // Values a read may return while a program runs on the bank
-    logic [63:0] prior_misr;
     logic [4:0] prior_status;
     int prior_count;
     logic [8:0] prior_row [FAIL_LOG_DEPTH];
@@ -95,7 +94,6 @@ package l2_bank_model_pkg;
 
     // Keep the results that a read may still see before the program clears them
     function void begin_program();
-      prior_misr = misr;
       prior_status = result_bits();
       prior_count = log_count;
       for (int e = 0; e < FAIL_LOG_DEPTH; e++) begin

@@ -21,6 +21,7 @@ module tb_l2_data_tile;
   // Forced switch after the PLL stops: 5 ref_clk periods to notice, 3 for the ref_clk leg, one for phase
   localparam real PLL_IDLE_SWITCH_NS = 9 * REF_PERIOD_NS;
   localparam real PLL_SHORT_GAP_NS = 1.5 * REF_PERIOD_NS;
+  localparam real PLL_SLOW_PERIOD_NS = 12.0;
 
   localparam logic [1:0] OP_R0 = 2'b00;
   localparam logic [1:0] OP_R1 = 2'b01;
@@ -65,6 +66,7 @@ module tb_l2_data_tile;
   logic ring_clk = 1'b0;
   logic shift_clk = 1'b0;
   real pll_period = PLL_PERIOD_NS;
+  real nominal_pll_period;
   real ring_offset;
   bit pll_run = 1'b1;
   logic pll_hold_level = 1'b0;
@@ -73,6 +75,7 @@ module tb_l2_data_tile;
     real period_ns;
     if ($value$plusargs("period_ns=%f", period_ns))
       pll_period = period_ns;
+    nominal_pll_period = pll_period;
     #(0.5 + ($urandom % 1000) * 0.001 * pll_period);
     forever begin
       #(pll_period / 2.0);
@@ -440,8 +443,8 @@ module tb_l2_data_tile;
       READY_FALL:
         if (!ready) begin
           ready_mode[b] = READY_LOW;
-          if (l2_edge - reset_event_edge > ready_fall_max)
-            ready_fall_max = l2_edge - reset_event_edge;
+          if (l2_edge - reset_event_edge - 1 > ready_fall_max)
+            ready_fall_max = l2_edge - reset_event_edge - 1;
         end
         else if (l2_edge > ready_deadline[b]) begin
           fail($sformatf("bank %0d: req_ready did not fall in reset", b));
@@ -450,8 +453,8 @@ module tb_l2_data_tile;
       READY_RISE:
         if (ready) begin
           ready_mode[b] = READY_HIGH;
-          if (l2_edge - reset_event_edge > ready_rise_max)
-            ready_rise_max = l2_edge - reset_event_edge;
+          if (l2_edge - reset_event_edge - 1 > ready_rise_max)
+            ready_rise_max = l2_edge - reset_event_edge - 1;
         end
         else if (l2_edge > ready_deadline[b]) begin
           fail($sformatf("bank %0d: req_ready not high %0d cycles after reset", b, CORE_READY_CYCLES));
@@ -527,6 +530,7 @@ module tb_l2_data_tile;
     end
   endtask
 
+  // Bank outputs are sampled as they stood before this edge, so an output that moved at edge n is seen at n + 1
   always @(posedge l2_clk) begin
     l2_edge++;
     for (int b = 0; b < BANKS; b++) begin
@@ -1127,6 +1131,8 @@ module tb_l2_data_tile;
   endtask
 
   real pll_last_edge;
+  real forced_switch_max;
+
   always @(posedge pll_clk or negedge pll_clk)
     pll_last_edge = $realtime;
 
@@ -1143,15 +1149,12 @@ module tb_l2_data_tile;
     join_any
     disable fork;
     delay = $realtime - stopped;
-    if (delay >= 2.0 * PLL_IDLE_SWITCH_NS || delay > PLL_IDLE_SWITCH_NS ||
-        delay < (PLL_IDLE_REF_CYCLES - 1) * REF_PERIOD_NS || ref_clk !== 1'b1)
+    if (delay > PLL_IDLE_SWITCH_NS || delay < (PLL_IDLE_REF_CYCLES - 1) * REF_PERIOD_NS || ref_clk !== 1'b1)
       fail($sformatf("%s: first l2_clk edge %.3f ns after the last pll_clk edge", what, delay));
     if (delay > forced_switch_max)
       forced_switch_max = delay;
     wait_core_period(REF_PERIOD_NS, what);
   endtask
-
-  real forced_switch_max;
 
   // A pause of the PLL well under the detector's window leaves the core on pll_clk
   task automatic check_short_pll_gap(logic level);
@@ -2061,8 +2064,12 @@ module tb_l2_data_tile;
     end
 
     // answers whose status alternates, so that a header taken from the previous response shows
-    // Rate switches between them move the core's phase against ring_clk.
+    // The core answers a fixed number of its own cycles after it sees a request, so at the nominal
+    // pll_clk the two words of a response always land in the same place against ring_clk. The second
+    // half of the pairs therefore runs with pll_clk slowed to 12 ns, as while the PLL locks.
     for (int i = 0; i < 48; i++) begin
+      if (i == 24)
+        pll_period = PLL_SLOW_PERIOD_NS;
       if (i % 3 == 0)
         ring_write(REG_RATE, 32'((i / 3) % 2));
       ring_check_read(noreg[i % noreg.size()]);
@@ -2073,6 +2080,7 @@ module tb_l2_data_tile;
         default: ring_check_read(REG_ELEMENT + 10'(i % 16));
       endcase
     end
+    pll_period = nominal_pll_period;
     set_rate(1'b1);
 
     // packets that this tile does not take
@@ -2282,7 +2290,6 @@ module tb_l2_data_tile;
     int pulses;
     int settle;
     int base;
-    real start;
     pulses = model.capture[2:0] == 3'd0 ? 1 : int'(model.capture[2:0]);
     settle = int'(model.capture[15:8]);
     for (int b = 0; b < BANKS; b++)
@@ -2308,7 +2315,6 @@ module tb_l2_data_tile;
     test_mode = 1'b1;
     scan_en = 1'b0;
     base = l2_rises;
-    start = $realtime;
     #((settle + pulses + CAPTURE_SETTLE_SLACK + 12) * pll_period);
     if (l2_rises - base != pulses)
       fail($sformatf("%0d capture pulses with scan_en held low, expected %0d", l2_rises - base, pulses));
@@ -2396,12 +2402,13 @@ module tb_l2_data_tile;
     wait_l2(100);
     quiesce();
 
-    // a capture-only visit keeps the core as it was
+    // a capture-only visit keeps the core as it was, an armed injection included
     ring_write(REG_ELEMENT + 10'd5, 32'h0000_1A5B);
     ring_write(REG_BIST_LENGTH, 32'h0000_0009);
-    ring_write(REG_INJECT, inject_word(123, 45, 1'b1, 2, 1'b1));
     traffic(1'b1, 100, 50);
     wait_l2(40);
+    quiesce();
+    ring_write(REG_INJECT, inject_word(123, 45, 1'b1, 2, 1'b1));
     capture_visit(1'b0);
     ring_check_read(REG_ELEMENT + 10'd5);
     ring_check_read(REG_BIST_LENGTH);
