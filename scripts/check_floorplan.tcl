@@ -59,8 +59,12 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilisation [expr {100.0 * $area / $core_area}]
-verdict {abs($utilisation - $::env(TARGET_UTILISATION)) <= 2.0} \
-    [format "utilisation %.1f%% against %s%% (within 2 points)" $utilisation $::env(TARGET_UTILISATION)]
+# The outline leaves room for what the clock tree, repair and the input hold padding add after
+# placement, so a placed design lies up to 4 points under the target, and the routed one is
+# held to it within 2 points by the partition utilization check.
+verdict {$utilisation <= $::env(TARGET_UTILISATION) && $utilisation >= $::env(TARGET_UTILISATION) - 4.0} \
+    [format "utilisation %.1f%% against %s%% (placed: at most the target, at most 4 points under)" \
+    $utilisation $::env(TARGET_UTILISATION)]
 
 # macros: count, orientation, rows flush with the core
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]

@@ -23,7 +23,12 @@ set bank_budget [expr {0.40 * $period + 0.30}]
 set bank_inputs [get_ports {req_valid req_row* req_write req_data*}]
 set bank_outputs [get_ports {req_ready rsp_valid rsp_data* rsp_corrected* rsp_uncorrectable*}]
 set_input_delay {*}$outside -max $bank_budget $bank_inputs
-set_input_delay {*}$outside -min 0.0 $bank_inputs
+# The controller launches bank inputs from l2_clk, which leaves the tile's trunk with our clock
+# pin and arrives within 0.1 ns of it, while our registers see the partition's own insertion
+# on top. So the earliest input counts from the clock pin, not from the registers' mean
+# arrival, and the hold padding that this needs is built here rather than in the top's
+# narrow channels.
+set_input_delay -clock $clock_name -min -0.1 $bank_inputs
 set_output_delay {*}$outside -max $bank_budget $bank_outputs
 # The controller samples bank outputs 0.6 ns after its l2_clk pin (its own latency plus hold).
 set_output_delay {*}$outside -min -0.6 $bank_outputs

@@ -7,15 +7,17 @@ set narrow_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 
 # outline
 # The width is the plan's, and the floorplan takes the height from the synthesized netlist
-# for 53% utilisation: its cells, the area that the scan swap adds, a growth of 7.8% that
-# placement adds in ties, port buffers, the scan enable tree and repair, and the macros, to the
-# nearest whole row. At FAIL_LOG_DEPTH 6 the netlist has 238,060 um2 of cells, the swap adds
-# 45,679 um2 (3,147 flops) and the macros take 680,130 um2, which give 246 rows and a die
-# 937.44 um high (234 rows and 892.08 um at depth 4). The floorplan log prints these figures.
+# for 53% utilisation: its cells, the area that the scan swap adds, the growth that layout adds
+# in ties, port buffers, the scan enable tree, the clock tree, repair and the hold padding of
+# the bank inputs, and the macros, to the nearest whole row. The growth is the one measured on
+# the routed layout at depth 6 (345,148 um2 of cells from 283,739 um2 after the swap, 21.6%)
+# with the input hold padding added on top (27% in all). At FAIL_LOG_DEPTH 6 the netlist has
+# 238,060 um2 of cells, the swap adds 45,679 um2 (3,147 flops) and the macros take 680,130 um2,
+# which give 260 rows and a die 990.36 um high. The floorplan log prints these figures.
 # Core margins are 10 sites and one row.
 set die_width 2010.0
 set target_utilisation 0.53
-set placement_growth 0.078
+set placement_growth 0.27
 set row_height 3.78
 set core_margin_x 4.80
 set core_margin_y 3.78
