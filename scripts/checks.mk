@@ -31,7 +31,7 @@ reset_x:
 # and the target fails if any step failed.
 CI_OUT := build/ci
 CI_STEPS := \
-	"tile function|signoff run signoff/l2_data_tile.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/tile_function" \
+	"tile function|signoff run signoff/l2_data_tile.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/tile_function" \
 	"partition placement|$(MAKE) --no-print-directory DESIGN=l2_bank place timing" \
 	"partition floorplan targets|$(MAKE) --no-print-directory DESIGN=l2_bank check_floorplan check_floorplan_case" \
 	"partition equivalence|$(MAKE) --no-print-directory DESIGN=l2_bank equiv equiv_case" \
@@ -57,3 +57,48 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+# Sign-off of both levels from a clean checkout: each level rebuilt to GDS, the sign-off
+# command on it, then the project's own checks. Every step runs, and the target fails if any
+# step failed, so a miss is reported with the rest.
+SIGNOFF_OUT := build/signoff_steps
+SIGNOFF_STEPS := \
+	"partition layout|$(MAKE) --no-print-directory DESIGN=l2_bank all" \
+	"partition sign-off|signoff run signoff/l2_bank.toml -j 8" \
+	"tile layout|$(MAKE) --no-print-directory DESIGN=l2_data_tile all" \
+	"tile sign-off|signoff run signoff/l2_data_tile.toml -j 8" \
+	"partition clock tree|$(MAKE) --no-print-directory DESIGN=l2_bank check_clock check_clock_case" \
+	"tile checks|$(MAKE) --no-print-directory tile_checks" \
+	"tile check cases|$(MAKE) --no-print-directory flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
+	"scan flush|$(MAKE) --no-print-directory scan_flush scan_flush_cases scan_settle scan_settle_case" \
+	"four-state reset|$(MAKE) --no-print-directory reset_x" \
+	"hand-off views|$(MAKE) --no-print-directory handoff"
+
+.PHONY: signoff
+signoff: SHELL := /bin/bash
+signoff:
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	name=$${step%%|*}; command=$${step#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
+	start=$$(date +%s); \
+	if $$command > $$log 2>&1; then passed=$$((passed + 1)); verdict=pass; \
+	else failed=$$((failed + 1)); verdict=FAIL; fi; \
+	echo "$$verdict  $$name ($$(( $$(date +%s) - start )) s)"; \
+	grep -E '^(FAIL|ERROR|SIGNOFF)|^fail' $$log | tail -12 | sed 's/^/        /'; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# Hand-off views, collected from the latest build of each level.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff:
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
+	cp build/l2_data_tile/final/l2_data_tile.gds build/l2_data_tile/final/l2_data_tile.v \
+		build/l2_data_tile/final/l2_data_tile.spef build/l2_data_tile/pin_order.csv $(HANDOFF)/
+	cp build/l2_bank/views/l2_bank.lef build/l2_bank/views/l2_bank_slow.lib \
+		build/l2_bank/views/l2_bank_typ.lib build/l2_bank/views/l2_bank_fast.lib $(HANDOFF)/
+	cp build/l2_bank/final/l2_bank.gds build/l2_bank/final/l2_bank.v build/l2_bank/final/l2_bank.spef $(HANDOFF)/
+	cp -r constraints/l2_bank constraints/l2_data_tile $(HANDOFF)/constraints/
+	@cd $(HANDOFF) && sha256sum $$(find . -type f | sort) > SHA256SUMS
+	@echo "hand-off views in $(HANDOFF): $$(ls $(HANDOFF) | tr '\n' ' ')"
