@@ -386,7 +386,9 @@ ring-side registers on chain 63. Chain lengths are given in the plan.
 When ``scan_en`` falls, the clock controller waits ``CAPTURE[15:8]`` cycles of
 ``pll_clk`` after its own 4-cycle synchronizer, then gives ``CAPTURE[2:0]`` pulses of ``pll_clk`` to the core (a
 launch and a capture for the default of 2), then holds the core clock low
-until ``scan_en`` rises. The registers of the rate mux and the clock controller
+until ``scan_en`` rises. Shifting loads every register on a chain, so after scan test the bank and
+ring outputs are undefined until a core reset (and a ring reset, for the ring
+side) has acted. The registers of the rate mux and the clock controller
 and ``RATE`` and ``CAPTURE`` are on no chain, and shifting never resets the core,
 since in test mode the reset ports act directly.
 

@@ -307,6 +307,7 @@ module tb_l2_data_tile;
   bit ready_fallen [BANKS];
   bit bist_pending [BANKS];
   bit reset_lockstep;
+  bit reset_after_shift;
   int reset_event_edge;
   int ready_fall_max;
   int ready_rise_max;
@@ -505,6 +506,19 @@ module tb_l2_data_tile;
       reset_lockstep = 1'b0;
   endfunction
 
+  // A core reset begun on leaving test mode, where req_ready starts from chain data
+  function automatic void check_reset_after_shift();
+    if (!reset_after_shift || l2_edge <= reset_event_edge + CORE_READY_FALL_CYCLES)
+      return;
+    for (int b = 0; b < BANKS; b++)
+      if (req_ready[b] !== 1'b0) begin
+        fail($sformatf("bank %0d: req_ready %b %0d cycles into a core reset after test mode", b, req_ready[b],
+                       l2_edge - reset_event_edge - 1));
+        reset_after_shift = 1'b0;
+        return;
+      end
+  endfunction
+
   task automatic drive_bank(int b);
     bit taken;
     taken = 1'b0;
@@ -540,6 +554,7 @@ module tb_l2_data_tile;
       end
     end
     check_lockstep();
+    check_reset_after_shift();
     for (int b = 0; b < BANKS; b++)
       drive_bank(b);
     if (window_open) begin
@@ -2226,6 +2241,11 @@ module tb_l2_data_tile;
     test_mode = 1'b0;
     scan_en = 1'b0;
     core_reset_begin();
+
+    // On a netlist the bank flops still hold the chain data of the last shift, req_ready included, so the
+    // banks are compared on the release only. Until then each req_ready must be 0 once the fall limit has passed.
+    reset_lockstep = 1'b0;
+    reset_after_shift = 1'b1;
     ring_reset_begin();
     for (int b = 0; b < BANKS; b++)
       model.bank[b].forget_contents();
@@ -2234,6 +2254,7 @@ module tb_l2_data_tile;
     ring_check = 1'b1;
     for (int b = 0; b < BANKS; b++)
       bank_check[b] = 1'b1;
+    reset_after_shift = 1'b0;
     core_reset_end();
     reset_lockstep = 1'b1;
     wait_l2(2);
