@@ -424,7 +424,8 @@ port                     dir   width description
 ``cfg_addr``             in    8     ``[7:1]`` window offset, ``[0]`` selects bits ``[31:16]``
 ``cfg_rdata``            out   16    read data, two cycles after ``cfg_addr``
 ``cfg_clear``            in    2     one-cycle pulses: ``[0]`` clears ``CORRECTED``, ``[1]`` ``UNCORRECTABLE``
-``scan_en``, ``test_mode`` in  1     as at the top
+``scan_en``              in    1     as at the top
+``test_mode``            in    1     as at the top
 ``chain_in``             in    14    scan chain inputs
 ``chain_out``            out   14    scan chain outputs
 ======================== ===== ===== ===========================================================
