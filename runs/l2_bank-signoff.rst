@@ -86,5 +86,22 @@ checks passed                18                18                25
 time                         12.5 min          11.5 min          16 min
 ============================ ================= ================= =================
 
+Layout of 260 rows
+------------------
+
+After these runs the outline grew to 260 rows (2,010 x 990.36 um) for the hold
+padding of the bank inputs, described in *l2_bank: earliest bank input and the
+port-budget audit*. On that layout the six groups of ``--only
+slack,electrical,clocks,placement,routing,sdc`` passed (run ``l2_bank.route9``:
+setup +0.528 ns, hold +0.065 ns, 18,090 cells, 363,248 um2, 53.1%). No whole
+run has judged that layout alone yet. One whole run was started while the
+layout was being rebuilt, so it read parts of both layouts, and it is not
+counted here. Two of its failures follow from the rebuild (sdc read the first
+form of the bank-input constraint, and record the figures that grew with the
+outline). The third may stand on the new layout too and needs a look::
+
+    FAIL  gatesim      23 of 24 items passed, 1029 s
+            fail final/test=capture: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: 12944.060 ns ERROR [capture] req_ready differs between banks in a core reset: 1000
+
 Not judged at this level: the skew and timing across the tile, and the
 partition's Liberty against its layout, which the top's runs read.

@@ -27,8 +27,15 @@ set_input_delay {*}$outside -max $bank_budget $bank_inputs
 # pin and arrives within 0.1 ns of it, while our registers see the partition's own insertion
 # on top. So the earliest input counts from the clock pin, not from the registers' mean
 # arrival, and the hold padding that this needs is built here rather than in the top's
-# narrow channels.
-set_input_delay -clock $clock_name -min -0.1 $bank_inputs
+# narrow channels. With one corner loaded, the earliest input keeps the reference pin of the
+# latest one and is moved back by the mean arrival, so that both count from the same pin.
+# With several corners loaded, where the mean differs by corner, it is added beside the
+# latest one and counts from the clock pin directly.
+if {[catch {mean_clock_arrival $clock_name} mean_arrival]} {
+    set_input_delay -clock $clock_name -min -0.1 -add_delay $bank_inputs
+} else {
+    set_input_delay {*}$outside -min [expr {-0.1 - $mean_arrival}] $bank_inputs
+}
 set_output_delay {*}$outside -max $bank_budget $bank_outputs
 # The controller samples bank outputs 0.6 ns after its l2_clk pin (its own latency plus hold).
 set_output_delay {*}$outside -min -0.6 $bank_outputs
