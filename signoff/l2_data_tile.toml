@@ -1,5 +1,7 @@
 include = "signoff/l2_data_tile.limits.toml"
 design = "design.json"
+# The tile is 18 mm2 with 81,000 cells, so every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/l2_data_tile/synth/l2_data_tile.v"
@@ -77,3 +79,9 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first placement, so the chain tails reach the compactor only in the layout"
+
+# The kit's extra rules ran for over an hour on the tile and held 30 GB when they were
+# stopped; a release of a design of this size leaves them out, so the tile runs the main
+# deck alone. The partition runs both.
+[decks]
+extra_rules = false
