@@ -22,3 +22,22 @@ proc router_marker_count {report} {
 proc wiring_fault_count {} {
     check_wiring
 }
+
+# Routing layers for the given nets, which the routers and repairs keep to as far as they can.
+proc net_routing_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# A try that can be taken back with its wiring and parasitics: try_begin, then try_end 1 to
+# keep it or try_end 0 to undo it.
+proc try_begin {} {
+    begin_trial
+}
+
+proc try_end {keep} {
+    if {$keep} {
+        end_trial -keep
+    } else {
+        end_trial -undo
+    }
+}
