@@ -1,6 +1,6 @@
 # Holds the channels between the tile's partitions and its notch edges, and the service strips,
 # to their limits on a placed or routed tile.
-# Reads LEF_FILES and DEF from the environment; exits 1 on any miss.
+# Reads LEF_FILES and DEF from the environment, and exits 1 on any miss.
 
 foreach variable {LEF_FILES DEF} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {
@@ -74,7 +74,7 @@ proc verdict {holds what} {
     }
 }
 
-# Each partition must face its notch edge across the channel; a port edge set back or a bank
+# Each partition must face its notch edge across the channel. A port edge set back or a bank
 # left out of its quarter shows as a wide channel or a negative one.
 set measures [list \
     "[lindex $banks 0] to the vertical notch edge" [expr {$notch_x - [$box0 xMax]}] \

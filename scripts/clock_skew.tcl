@@ -1,6 +1,6 @@
 # Holds the flat tile's core clock insertion and skew, at slow with the SDC's derates, to its limits.
 # Reads TOP_OUT, BANK_OUT and MODE (full times the pll_clk leg, safe the ref_clk leg), and CASE
-# (a Tcl file, for a test case) from the environment; exits 1 on any miss.
+# (a Tcl file, for a test case) from the environment, and exits 1 on any miss.
 
 set ::env(CORNER) slow
 source [file join [file dirname [info script]] flat_timing_views.tcl]
@@ -112,7 +112,7 @@ verdict [expr {$window <= $pin_window_limit}] \
         [join [lmap value $pin_arrivals { format %.3f $value }] " "] $pin_window_limit]
 
 # skew
-# Across the tile every pair shares the path to the clock controller's output; banks 0 and 3,
+# Across the tile every pair shares the path to the clock controller's output. Banks 0 and 3,
 # the pair farthest apart, also share the trunk to the corner buffer.
 set root [get_pins $core_clock_driver/X]
 set tile_skew [expr {$tile_late - $tile_early - [shared_spread $root]}]

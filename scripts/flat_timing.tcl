@@ -1,6 +1,6 @@
 # Holds setup and hold of the flat tile, partitions by their own netlists, in one mode at one corner.
 # Reads TOP_OUT, BANK_OUT, CORNER and MODE, and CASE (a Tcl file, for a test case) from the
-# environment; exits 1 on any miss.
+# environment, and exits 1 on any miss.
 
 source [file join [file dirname [info script]] flat_timing_views.tcl]
 if {![info exists ::env(MODE)] || $::env(MODE) eq ""} {

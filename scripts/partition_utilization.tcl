@@ -1,6 +1,6 @@
 # Holds the utilization of the routed partition, cells and macros over its core, to the
 # specification's 53% within 2 points. Fill and decap cells do not count.
-# Reads LEF_FILES and DEF from the environment; exits 1 on any miss.
+# Reads LEF_FILES and DEF from the environment, and exits 1 on any miss.
 
 foreach variable {LEF_FILES DEF} {
     if {![info exists ::env($variable)] || $::env($variable) eq ""} {

@@ -63,7 +63,7 @@ foreach buffer [concat $trunk_buffers $branch_buffers] {
 }
 set_dont_touch [concat $trunk_buffers $branch_buffers [list [get_cells $l2_clock_buffer]]]
 set_dont_touch $trunk_nets
-set_net_routing -layers $trunk_layers $trunk_nets
+net_routing_layers $trunk_layers $trunk_nets
 detailed_placement
 
 # leaf trees
@@ -80,7 +80,7 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "leaf trees on [llength $leaf_nets] nets"
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_size $tree_leaf_size \
-    -max_skew $tree_max_skew -max_sink_slew $tree_sink_slew
+    {*}[clock_tree_bounds $tree_max_skew $tree_sink_slew]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
@@ -138,9 +138,9 @@ proc delay_to {loads pin goal} {
         set best ""
         set best_error $error
         foreach cell $branch_delay_cells {
-            begin_trial
+            try_begin
             set next [expr {$goal - [try_delay $cell $loads $pin]}]
-            end_trial -undo
+            try_end 0
             if {abs($next) < abs($best_error)} {
                 set best $cell
                 set best_error $next

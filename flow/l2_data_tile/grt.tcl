@@ -6,7 +6,7 @@ read_modes
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-set_net_routing -layers $trunk_layers [trunk_nets]
+net_routing_layers $trunk_layers [trunk_nets]
 set_dont_touch [bank_port_paths]
 
 # global route

@@ -7,7 +7,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_wire_values
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_net_routing -layers $trunk_layers [trunk_nets]
+net_routing_layers $trunk_layers [trunk_nets]
 
 # detailed route
 # The router alone may take 8 threads.
@@ -34,12 +34,8 @@ connect_supplies
 check_placement -verbose
 
 # The router's checker runs again on the filled layout, so that its count is the one saved.
-detailed_route -check_only -output_drc $out/drc_filled.rpt
-set markers [regexp -all -line {^\s*violation type} [read [open $out/drc_filled.rpt r]]]
-if {$markers == 0 && [file size $out/drc_filled.rpt] > 0} {
-    error "route: $out/drc_filled.rpt is not empty, but no marker was read from it"
-}
-set wiring [check_wiring]
+set markers [router_marker_count $out/drc_filled.rpt]
+set wiring [wiring_fault_count]
 set antennas [check_antennas]
 set report [open $out/route_summary.txt w]
 puts $report "router_markers $markers"

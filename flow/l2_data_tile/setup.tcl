@@ -88,7 +88,7 @@ proc bank_port_paths {{kind all}} {
 
 # Every mode's constraints on the built tree, each mode timed at the session's corners, so that
 # repair also sees the paths that only safe and shift time. The first mode takes over the
-# corners' own scenes; the others get scenes named MODE_CORNER. A mode's scenes must stand
+# corners' own scenes, and the others get scenes named MODE_CORNER. A mode's scenes must stand
 # before its constraints are read, or at_mean_arrival finds no registers of its clocks and
 # leaves the port delays without a reference pin.
 proc read_modes {} {

@@ -1,4 +1,5 @@
-# l2_data_tile: partition views, extra stage inputs, service-strip route and floorplan cases.
+# l2_data_tile: partition views, extra stage inputs, service-strip route, floorplan cases and
+# the tile's own checks.
 # Included by the Makefile after the stage inputs are set.
 
 # The partition is a black box in the top's synthesis: its RTL stays out, and the cell comes

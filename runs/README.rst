@@ -1,0 +1,47 @@
+Run records
+===========
+
+Each row is a layout that decided something. Figures are sign-off's unless the
+stage says ``flow``, where they come from the flow's own timing. WNS and TNS are
+setup at slow in ``full`` (the worst mode), hold is the worst over modes and
+corners, overflow is global-route overflow, DRC is the kit deck's marker count
+and area is the cell area without macros, fill or decap. The record of each
+run that changed the design is in the file named in the last column.
+``signoff.csv`` holds the figures of the last recorded whole run of each level,
+written by ``signoff run --record``.
+
+Partition ``l2_bank``
+---------------------
+
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+run                         stage      WNS ns   TNS ns hold ns   overflow DRC   area um2    record
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+first placement, depth 4    place      +0.698   0      (ideal)   -        -     202,279     (flow) no record
+route1, depth 4             route      -0.096   -0.096 +0.055    0        0     289,596     ``l2_bank-route-setup.rst``
+route3 (whole), depth 4     route      +0.619   0      +0.024    0        0     292,296     ``l2_bank-hold-margin.rst``
+route4 (whole), depth 4     route      +0.631   0      +0.051    0        0     294,354     ``l2_bank-hold-margin.rst``
+route5, depth 6             route      +0.045   0      +0.092    0        0     343,907     ``l2_bank-depth6-corner-rc.rst``
+route6, depth 6             route      +0.558   0      +0.068    2 edges  0     346,150     ``l2_bank-depth6-corner-rc.rst``
+route7 (whole), depth 6     route      +0.619   0      +0.092    0        0     345,148     ``l2_bank-signoff.rst``
+route8, 260 rows            route      +0.554   0      +0.065    0        0     363,250     ``l2_bank-bank-input-hold.rst``
+route9, 260 rows            route      +0.528   0      +0.065    0        0     363,248     ``l2_bank-bank-input-hold.rst``
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+
+The clock tree and the global-route settings of the partition were decided in
+``l2_bank-clock-tree.rst`` and ``l2_bank-global-route.rst``.
+
+Tile ``l2_data_tile``
+---------------------
+
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+run                         stage      WNS ns   TNS ns hold ns   overflow DRC   area um2    record
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+no channel cells            route      -13.8    -      -0.957    1 track  -     113,610     ``l2_data_tile-port-channels.rst``
+port buffers                route      +0.139   0      -0.652    1 track  -     129,760     ``l2_data_tile-port-channels.rst``
+shift mode fixed            route      +0.139   0      -0.652    1 track  -     129,760     ``l2_data_tile-shift-mode.rst``
+first depth-6 partitions    route      -0.306   -4.424 -0.74     -        -     -           ``l2_data_tile-flat-timing.rst`` (flat)
+partitions with hold pads   route      +0.159   0      +0.316    6 tracks -     140,440     ``l2_data_tile-port-channels.rst``
+=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+
+The clock trunk of the tile was decided in ``l2_data_tile-clock-trunk.rst``.
+The DRC column of the tile is empty where no whole run reached the deck.
