@@ -29,7 +29,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - One trunk split at the notch corner, partition clock pins at the notch
        end of the port edge, a partition goal of 0.35 ns with OCV and a pin
        window of 0.1 ns.
-     - flat timing script (banks 0 and 3 paired)
+     - ``make flat_timing`` and ``make clock_skew`` (every bank pair, banks 0 and 3 included)
    * - R3
      - A core reset at minimum length between the header and the data of a
        ring write loses the header. The data is then decoded as a header and
@@ -65,9 +65,9 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
        A capture path from stage P to stage C arriving between 7.9 and 9.3 ns
        passes sign-off and fails at speed.
      - moderate
-     - ``test_mode`` has no case value in ``full``. The scan ports get a false
-       path there, with its reason.
-     - full-mode timing report, ``+test=capture``
+     - ``test_mode`` has no case value in ``full``. The scan ports get the
+       crossing bound and no hold check there, with its reason.
+     - tile sign-off, ``full`` mode, ``+test=capture``
    * - R7
      - With 0 ns minimum delays the controller's own clock latency (0.45 ns at
        fast) fails output hold at the controller. About 4 ns of path unshared
@@ -78,7 +78,7 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
        branches. The output minimum delay is negative by the controller's
        latency plus hold, and the input hold padding is budgeted in the
        partition.
-     - flat timing script (hold at slow and fast)
+     - ``make flat_timing`` (hold at slow and fast)
    * - R8
      - One data polarity per element cannot express (r0,w1) or (r1,w0), so
        four of the six elements of March C- cannot be programmed.
@@ -91,21 +91,21 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
        7 um2, which is less than a NAND2.
      - moderate
      - The partition's height comes from the synthesized area, near 950 um.
-     - synthesis and placement of ``l2_bank``
+     - synthesis and layout of ``l2_bank``, ``make partition_utilization``
    * - R10
      - A 2,050 um quarter less a 2,010 um partition leaves 40 um for about
        180 service wires, their repeaters and the supply stripes.
      - moderate
      - Service strips of at least 100 um, a 16-bit readout path and a square
        near 4.3 mm.
-     - top global route of the floorplan
+     - ``make DESIGN=l2_data_tile strips`` (global route of the placed floorplan)
    * - R11
      - ``safe`` defined no ``pll_clk`` and ``shift`` neither ``pll_clk`` nor
        ``ref_clk``, so the flops of the rate mux and the clock controller were
        unclocked.
      - moderate
      - Every mode defines every clock that can run in it.
-     - signoff --early on both levels, all modes
+     - ``signoff run --early`` on both levels in CI, all modes
    * - R12
      - The ECC event counters had no source.
      - minor
@@ -117,12 +117,12 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - minor
      - The clock controller waits a programmed number of cycles, and a script
        reports the tree delay against that wait.
-     - ``+test=capture``, ``scan_en`` delay report
+     - ``+test=capture``, ``make scan_settle``
    * - R12
      - A reset synchronizer on a chain would reset the core in mid-shift.
      - minor
      - In test mode the reset ports bypass the synchronizers.
-     - scan flush simulation, ``+test=capture``
+     - ``make scan_flush``, ``+test=capture``
    * - R12
      - BIST could take a bank with accepted reads still in flight.
      - minor
@@ -133,15 +133,15 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - The bank budget in ``shift`` was 20 ns, but 40% of 40 ns is 16 ns.
      - minor
      - The budget is 16 ns.
-     - signoff --early on both levels, all modes
+     - ``signoff run --early`` on both levels in CI, all modes
    * - R12
      - The top's 2.4 ns to the farthest partition pin does not hold on the
        lower metal layers.
      - minor
      - The trunk runs on TopMetal1 and Metal5.
-     - top global route of the floorplan, flat timing script
+     - ``make clock_skew``, tile sign-off clocks
    * - R12
      - The test bypass mux stands between the SRAM output and stage C.
      - minor
      - None needed, because the path keeps about 1.1 ns of slack at slow.
-     - full-mode timing report
+     - partition sign-off, ``full`` mode
