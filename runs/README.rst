@@ -33,15 +33,22 @@ The clock tree and the global-route settings of the partition were decided in
 Tile ``l2_data_tile``
 ---------------------
 
-=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
-run                         stage      WNS ns   TNS ns hold ns   overflow DRC   area um2    record
-=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
-no channel cells            route      -13.8    -      -0.957    1 track  -     113,610     ``l2_data_tile-port-channels.rst``
-port buffers                route      +0.139   0      -0.652    1 track  -     129,760     ``l2_data_tile-port-channels.rst``
-shift mode fixed            route      +0.139   0      -0.652    1 track  -     129,760     ``l2_data_tile-shift-mode.rst``
-first depth-6 partitions    route      -0.306   -4.424 -0.74     -        -     -           ``l2_data_tile-flat-timing.rst`` (flat)
-partitions with hold pads   route      +0.159   0      +0.316    6 tracks -     140,440     ``l2_data_tile-port-channels.rst``
-=========================== ========== ======== ====== ========= ======== ===== =========== ======================================
+Setup is the worst over modes, since the shift-mode scan outputs set it in
+the first run. Area is the top's own cells.
 
-The clock trunk of the tile was decided in ``l2_data_tile-clock-trunk.rst``.
-The DRC column of the tile is empty where no whole run reached the deck.
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+run                                 stage      WNS ns   TNS ns hold ns slow/fast overflow  DRC   area um2    record
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+1, real views, empty channels       GDS        -13.85   -      -0.957 / -0.447   1 track  -     113,610     ``l2_data_tile-port-channels.rst``
+2, port buffers, shift constraints  GDS        +0.219   0      -0.706 / -0.348   1 track  -     129,840     ``l2_data_tile-shift-mode.rst``
+3, repair in all modes              GDS        +0.101   0      -0.783 / -0.385   1 track  -     131,000     ``l2_data_tile-clock-trunk.rst``
+4, scenes before constraints        GDS        +0.206   0      -0.585 / -0.339   1 track  -     131,440     ``l2_data_tile-clock-trunk.rst``
+5-6, pin balance, trunk root delay  GDS        +0.139   0      -0.652 / -0.362   1 track  -     129,760     ``l2_data_tile-clock-trunk.rst``
+7-9, reset bound, output buffers    GDS        +0.159   0      -0.665 / -0.361   6 tracks -     140,440     ``l2_data_tile-flat-timing.rst``
+10, partitions with hold padding    GDS        +0.268   0      +0.316 / +0.097   1 track  -     139,206     ``l2_data_tile-signoff.rst``
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+
+Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
+shift mode in runs 2 and 3. Hold of runs 1 to 9 is sign-off's; that of run 10
+is the flow's final timing, and sign-off's whole run on it is in
+``l2_data_tile-signoff.rst``.

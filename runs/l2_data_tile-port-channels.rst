@@ -53,18 +53,18 @@ Sign-off ``--only slack,electrical,clocks,placement,routing`` before and after,
 both on the full flow from synthesis. The last column is the final layout,
 with the stronger output buffers of *l2_data_tile: flat timing of the tile*.
 
-============================== ================ ================= =================
-figure                         no channel cells port buffers      final
-============================== ================ ================= =================
-ports without a buffer         2146             0                 0
-antenna violations (router)    2                0                 0
-global-route overflow          1 track          1 track           6 tracks
-hold, full, slow               -0.957 ns        -0.652 ns         -0.665 ns
-hold, full, fast               -0.447 ns        -0.362 ns         -0.361 ns
-hold misses, full, slow        1068             1042 (bank inputs) 1054 (bank inputs)
-setup, worst of all modes      -13.8 ns (shift) 0.139 ns          0.159 ns
-cell area of the top           113,610 um2      129,760 um2       140,440 um2
-============================== ================ ================= =================
+=========================== ================ ================== ==================
+figure                      no channel cells port buffers       final
+=========================== ================ ================== ==================
+ports without a buffer      2146             0                  0
+antenna violations (router) 2                0                  0
+global-route overflow       1 track          1 track            6 tracks
+hold, full, slow            -0.957 ns        -0.652 ns          -0.665 ns
+hold, full, fast            -0.447 ns        -0.362 ns          -0.361 ns
+hold misses, full, slow     1068             1042 (bank inputs) 1054 (bank inputs)
+setup, worst of all modes   -13.8 ns (shift) 0.139 ns           0.159 ns
+cell area of the top        113,610 um2      129,760 um2        140,440 um2
+=========================== ================ ================== ==================
 
 What failed or went unchecked
 -----------------------------

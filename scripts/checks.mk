@@ -68,9 +68,9 @@ SIGNOFF_STEPS := \
 	"tile layout|$(MAKE) --no-print-directory DESIGN=l2_data_tile all" \
 	"tile sign-off|signoff run signoff/l2_data_tile.toml -j 8" \
 	"partition clock tree|$(MAKE) --no-print-directory DESIGN=l2_bank check_clock check_clock_case" \
-	"tile checks|$(MAKE) --no-print-directory tile_checks" \
-	"tile check cases|$(MAKE) --no-print-directory flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
-	"scan flush|$(MAKE) --no-print-directory scan_flush scan_flush_cases scan_settle scan_settle_case" \
+	"tile checks|$(MAKE) --no-print-directory DESIGN=l2_data_tile tile_checks" \
+	"tile check cases|$(MAKE) --no-print-directory DESIGN=l2_data_tile flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
+	"scan flush|$(MAKE) --no-print-directory SCAN_STAGE=final scan_flush scan_flush_cases scan_settle scan_settle_case" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
 	"hand-off views|$(MAKE) --no-print-directory handoff"
 
