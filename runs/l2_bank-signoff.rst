@@ -1,6 +1,40 @@
 l2_bank: whole sign-off runs on the routed partition
 ====================================================
 
+Final whole run
+---------------
+
+The layout of 260 rows (2,010 x 990.36 um, run ``l2_bank.route9``, built at
+commit ``65b446c``) was judged by ``signoff run signoff/l2_bank.toml -j 4
+--record``, with the testbench of that commit. It took 18 minutes and ended::
+
+    PASS  slack        63 of 63 items passed, 373 s
+    PASS  gatesim      24 of 24 items passed, 930 s
+    PASS  drc          3 of 3 items passed, 946 s
+    PASS  mutants      2 of 2 items passed, 1055 s
+    SIGNOFF PASS l2_bank: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+================================ ==================================
+figure                           final run
+================================ ==================================
+placed cells, cell area          18,090, 363,248 um2
+utilization                      53.1%
+setup, full / safe / shift, slow +0.528 / +5.870 / +13.270 ns
+hold, worst (fast)               +0.065 ns
+clock latency, skew, port skew   1.447, 0.106, 0.060 ns
+power (workload), IR drop        29.1 mW, 0.045% (0.54 mV)
+coverage, lines / branches       100% / 100%
+mutants, all / control           29 of 30 / 18 of 20
+================================ ==================================
+
+Three mutants survived in this draw. Mutant 16 (``~bist_running`` stuck at 1
+in the stage-A read qualifier) and mutants 91 and 99 (the element registers of
+``bist_generator`` loading on every cycle) change nothing at the ports while
+the sequencer holds its element fields steady for the whole element, which it
+always does. They stand as known weaknesses of the testbench, which does not
+change the element fields while an element runs, since the interface gives the
+partition no such case. The earlier runs below are kept for their causes.
+
 The routed ``l2_bank`` was judged by three whole runs of
 ``signoff run signoff/l2_bank.toml -j 4``. The last one, on the layout at
 ``FAIL_LOG_DEPTH`` 6 (flow through ``make all``, sign-off ``--only`` run

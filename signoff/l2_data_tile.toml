@@ -80,8 +80,3 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first placement, so the chain tails reach the compactor only in the layout"
 
-# The kit's extra rules ran for over an hour on the tile and held 30 GB when they were
-# stopped; a release of a design of this size leaves them out, so the tile runs the main
-# deck alone. The partition runs both.
-[decks]
-extra_rules = false
