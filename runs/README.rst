@@ -45,7 +45,7 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 4, scenes before constraints        GDS        +0.206   0      -0.585 / -0.339   1 track  -     131,440     ``l2_data_tile-clock-trunk.rst``
 5-6, pin balance, trunk root delay  GDS        +0.139   0      -0.652 / -0.362   1 track  -     129,760     ``l2_data_tile-clock-trunk.rst``
 7-9, reset bound, output buffers    GDS        +0.159   0      -0.665 / -0.361   6 tracks -     140,440     ``l2_data_tile-flat-timing.rst``
-10, partitions with hold padding    GDS        +0.268   0      +0.316 / +0.097   1 track  -     139,206     ``l2_data_tile-signoff.rst``
+10, partitions with hold padding    GDS        +0.268   0      +0.316 / +0.097   1 track  0     139,206     ``l2_data_tile-signoff.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in

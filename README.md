@@ -10,6 +10,12 @@ the L2 controller.
 
 ![Tile layout](doc/l2_data_tile.png)
 
+The tile's routed layout (`make DESIGN=l2_data_tile picture` writes it; the
+partition's is [doc/l2_bank.png](doc/l2_bank.png)). The two partitions at the
+top stand in the northwest quarter, the two at the right are turned into the
+southeast quarter, and the top logic sits in the southwest quarter by the
+west and south pins.
+
 The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking,
 resets, derived sizes) and [doc/interface.rst](doc/interface.rst) (ports,
 registers, ring packets, what every request does). The design review and its
@@ -20,7 +26,7 @@ in [doc/integration.rst](doc/integration.rst), and the run records in
 ## Targets
 
 Figures are from the layouts built at commit `65b446c` (partition) and
-`8fc7a61` with the partition views of `65b446c` (tile). Sign-off figures come
+`865954b` (tile, on the partition views of `65b446c`). Sign-off figures come
 from `signoff run` on those layouts, the others from the project's own checks
 named in the last column. Figures that rest on the SRAMs' Liberty views are
 as good as those views, which the kit ships for all three corners.
@@ -33,6 +39,8 @@ as good as those views, which the kit ships for all three corners.
 | requests or ring writes lost or repeated in rate switches | none | none | testbench `+test=rate_switch` |
 | partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | partition sign-off |
 | partition hold, worst corner (fast) | at least 0 | +0.065 ns | partition sign-off |
+| tile setup, worst mode at slow (partitions by their views) | at least 0 | +0.268 ns | tile sign-off |
+| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.097 ns | tile sign-off |
 | tile setup, full / safe / shift, slow, flat | at least 0 | +0.174 / +1.357 / +1.828 ns | `make flat_timing` |
 | tile hold, flat, slow / fast | at least 0 | +0.316 / +0.065 ns | `make flat_timing` |
 | partition utilization | 53% | 53.1% | partition sign-off, `make partition_utilization` |
@@ -43,12 +51,12 @@ as good as those views, which the kit ships for all three corners.
 | skew within a partition, slow with OCV | at most 0.5 ns (goal 0.35) | 0.215 ns | `make check_clock` |
 | partition clock pins against each other and l2_clk | within 0.1 ns | 0.023 ns | `make clock_skew` |
 | static IR drop, partition share | at most 1.5% | 0.045% | partition sign-off |
-| static IR drop, tile share | at most 1.5% | TILE_IR | tile sign-off |
+| static IR drop, tile share | at most 1.5% | 1.26% (15.2 mV) | tile sign-off |
 | cells, partition (four placed) | about 16,000 each | 10,804 synthesized, 18,090 placed | partition sign-off |
-| cells, top's own | about 14,000 | 4,615 synthesized, 9,029 placed | tile sign-off |
+| cells, top's own | about 14,000 | 4,623 synthesized, 9,029 placed | tile sign-off |
 | cells, whole tile | about 78,000 | 81,389 placed | layouts |
 | DRC and LVS, partition | clean | clean (kit deck with extra rules) | partition sign-off |
-| DRC and LVS, tile | clean | TILE_DRC | tile sign-off |
+| DRC and LVS, tile | clean | clean (kit deck with extra rules) | tile sign-off |
 
 ## Status
 
@@ -56,10 +64,32 @@ The RTL is frozen as of commit `ae34317`: from then on an RTL change needs a
 reason from a report, a review or a failing test. `FAIL_LOG_DEPTH` is 6, the
 depth that comes nearest the planned partition size (see the plan).
 
-STATUS_DETAIL
+Sign-off state, from the whole runs of `signoff run` on the layouts above:
 
-Open items stand in `signoff/pending`, each with its figure. Known weaknesses
-of the checks are listed in the run records.
+| level | verdict | run |
+|---|---|---|
+| `l2_bank` | SIGNOFF PASS, 28 checks passed | whole run with `--record`, layout of commit `65b446c` |
+| `l2_data_tile` | SIGNOFF PASS, 30 checks passed | whole run with `--record`, layout of commit `865954b` |
+
+The project's own checks all pass on those layouts: the testbench with its
+twelve runs, the rate-switch run, the scan flush through all 64 chains, the
+scan-enable settle time (9.3 ns against 139 ns), the four-state reset check,
+flat timing in every mode at slow and fast, insertion delay and skew, channel
+width and partition utilization (`make signoff` runs them all, and each is
+seen to fail on its case in `tests/cases/`).
+
+Both verdicts come from layouts that make built from the committed scripts,
+each stage in turn, and the project's checks were run on them by their own
+targets. One uninterrupted `make signoff` from a clean checkout, which does
+all of this in one go, was not run. The partition's hold margin at the fast
+corner is thin (+0.065 ns).
+
+Known weaknesses are listed in the run records: three mutants of the
+partition's draw and two of the tile's survive because no port shows them
+(the scan codec's output gate at RTL, where the chains are not stitched, and
+BIST takeover timing that the interface leaves open), the gate-level runs
+put the partition netlist in all four banks at once, and power and IR drop at
+the tile rest on the partition's Liberty view.
 
 ## Building
 
