@@ -255,8 +255,9 @@ Registers are 32 bits wide, at word addresses. Unused bits read 0 and are
 ignored on write. ``RATE`` and ``CAPTURE`` are held on the ring side, so they
 can be written and read while the core clock is stopped or the core is in
 reset, and their writes are always answered ``OK``. While ``test_mode`` is 1
-their writes are answered ``OK`` but not applied, so a capture burst never
-meets a change of its own settings. A write to a read-only register is
+their writes are answered ``OK`` but not applied, and a ring reset leaves them
+as they are, so every capture burst of a test session follows the settings
+written before ``test_mode`` rose. A write to a read-only register is
 answered ``OK`` and has no effect. The others are in the core
 domain. Bank windows start at ``0x100 + 0x80*N``.
 
@@ -326,6 +327,12 @@ When ``pll_clk`` shows no edge for 4 ``ref_clk`` cycles, the core clock moves
 to ``ref_clk``, whatever ``RATE`` says. It moves back when ``pll_clk`` toggles
 again and ``RATE`` is 1.
 
+The 3.9 ns bound holds from any state in which the rate mux may power up or
+be left when ``pll_clk`` stops: high, low, in a switch or with its ``pll_clk``
+leg still enabled. However ``pll_clk`` then starts or restarts, relative to
+``ref_clk``, the ``pll_clk`` leg passes no pulse until it has been shut
+through its own synchronizer, and it opens only through the normal switch.
+
 Resets
 ------
 
@@ -361,9 +368,15 @@ Ring reset
 ~~~~~~~~~~
 
 ``ring_rst_n`` resets the ring side: packet framing, the byte assembler, the
-response register, ``RATE`` and ``CAPTURE``. ``ring_out_valid`` is 0 while it
-is low. A packet in progress gets no response, and a write in it may or may
-not take effect. Because ``RATE`` returns to 0, the core clock moves to
+response register and, outside test mode, ``RATE`` and ``CAPTURE``.
+``ring_out_valid`` is 0 while it is low. A packet in progress gets no
+response. One whose last byte was taken before ``ring_rst_n`` fell has been
+passed to the core whole and is carried out there; one cut before its last
+byte is dropped whole. A write in progress therefore takes effect whole or not
+at all, never in part, and the packets after the reset are framed afresh. A
+response that the core finishes for such a packet, during the reset or after
+it, is read out and discarded, so every response after a ring reset answers
+the request that it follows. Because ``RATE`` returns to 0, the core clock moves to
 ``ref_clk`` through the normal switch; bank traffic goes on throughout, and the
 core domain is not reset. Bytes are taken again from the third rising edge of
 ``ring_clk`` after ``ring_rst_n`` rises.
@@ -390,7 +403,10 @@ until ``scan_en`` rises. Shifting loads every register on a chain, so after scan
 ring outputs are undefined until a core reset (and a ring reset, for the ring
 side) has acted. The registers of the rate mux and the clock controller
 and ``RATE`` and ``CAPTURE`` are on no chain, and shifting never resets the core,
-since in test mode the reset ports act directly.
+since in test mode the reset ports act directly. ``CAPTURE`` is written through
+the ring before ``test_mode`` rises. In test mode it ignores writes and ring
+resets, so neither the shifted ring-side flops, nor ring traffic, nor a ring
+reset between patterns can change the settle count or the burst length.
 
 Partition interface
 -------------------

@@ -41,7 +41,10 @@ package l2_tile_model_pkg;
       core_reset();
     endfunction
 
-    function void ring_reset();
+    // In test mode a ring reset leaves RATE and CAPTURE as they are
+    function void ring_reset(bit test_mode = 1'b0);
+      if (test_mode)
+        return;
       rate = '0;
       capture = CAPTURE_RESET;
     endfunction

@@ -13,10 +13,23 @@ module clock_registers (
   output logic [7:0]  capture_settle
 );
 
+  // In test mode the ring reset reaches the ring side directly, and a tester
+  // may drive it between patterns, so it is held off these registers there:
+  // the burst programmed before test then stands for the whole test. A kit
+  // OR keeps this a single gate ahead of the reset pins.
+  logic hold_reset_n;
+
+  (* dont_touch = "true" *)
+  sg13g2_or2_1 u_test_hold (
+    .A (reset_n),
+    .B (test_mode),
+    .X (hold_reset_n)
+  );
+
   // Writes are refused in test mode, because the ring logic that decodes
   // them shifts scan data there and would otherwise corrupt both registers.
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
+  always_ff @(posedge clk or negedge hold_reset_n) begin
+    if (!hold_reset_n) begin
       rate_select    <= 1'b0;
       capture_pulses <= 3'd2;
       capture_settle <= 8'h10;
