@@ -54,7 +54,11 @@ help:
 	@echo "make all          all of the above"
 	@echo "Stages rerun when the content of their inputs changes. DESIGN=$(DESIGN) MODE=$(MODE)"
 
-all: place timing check_floorplan final gds picture views check_clock
+# The floorplan and clock-tree checks and the views are the partition's; the tile has its own
+# checks in tile_checks.
+ALL_TARGETS_l2_bank := place timing check_floorplan final gds picture views check_clock
+ALL_TARGETS_l2_data_tile := place timing final gds picture
+all: $(ALL_TARGETS_$(DESIGN))
 
 # Each stage's inputs are summed into BUILD/STAGE/inputs.md5, which is rewritten only when the
 # sums change, so a stage reruns on new content and not on a new date.
