@@ -112,6 +112,12 @@ set hold_buffer_percent 60
 set bank_reset_pin rst_n
 set reset_pin_bound 6.0
 set setup_margin 0.20
+# scan_en is held by case analysis in every mode, which leaves its tree with no slew in
+# timing, and one run left a 1.8 mm branch to u_bank2 on a buf_1 at 2.87 ns of slew. The last
+# design repair lifts the case value, with these values put back after it as the modes set
+# them, and keeps 10% clear of the slew and capacitance limits.
+set scan_enable_case {full 0 safe 0 shift 1}
+set electrical_margin 10
 
 # clock tree
 # One trunk of strong buffers runs from the clock controller's output north and then east to

@@ -23,6 +23,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+foreach {mode value} $scan_enable_case {
+    set_mode $mode
+    unset_case_analysis [get_ports $scan_enable_port]
+}
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+foreach {mode value} $scan_enable_case {
+    set_mode $mode
+    set_case_analysis $value [get_ports $scan_enable_port]
+}
+set_mode [lindex $modes 0]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt
