@@ -1,4 +1,4 @@
-# Scan flush simulation and scan_en settle check, on the latest layout of the top that has chains
+# Scan flush and capture simulations and the scan_en settle check, on the layouts of the top
 
 .PHONY: scan_flush scan_flush_cases scan_settle scan_settle_case
 
@@ -108,3 +108,77 @@ scan_settle_case:
 	echo "scan_settle passed a loaded partition enable"; exit 1; fi
 	@grep -e '^FAIL' $(SCAN_CASES)/loaded_bank_enable/settle.log
 	@echo "scan_settle failed on the loaded partition enable, as it must"
+
+# Load, at-speed capture and unload on the top's netlist with the partition's, CAPTURE written
+# through the ring first. The inputs follow SCAN_STAGE as for the flush, and SCAN_TOP_NETLIST,
+# SCAN_BANK_NETLIST, SCAN_TOP_CHAINS and SCAN_BANK_CHAINS can point elsewhere.
+# SCAN_CAPTURE_RESETS=0 leaves out the ring resets in test mode.
+.PHONY: scan_capture scan_capture_case
+SCAN_CAPTURE_RUN := build/scan_capture/$(SCAN_STAGE)
+SCAN_CAPTURE_RESETS ?= 1
+SCAN_CAPTURE_ARGS := $(if $(filter 0,$(SCAN_CAPTURE_RESETS)),+no_ring_reset)
+SCAN_CAPTURE_LOG := $(SCAN_CAPTURE_RUN)/capture$(if $(filter 0,$(SCAN_CAPTURE_RESETS)),_no_ring_reset).log
+SCAN_MODEL := model/l2_tile_spec_pkg.sv model/l2_ecc_pkg.sv model/l2_bank_model_pkg.sv model/l2_tile_model_pkg.sv
+
+# Copies of the inputs, and the chain lengths. A stage without a netlist file has one written
+# from its database. A chain list newer than its netlist or database stops the run, but only
+# where the flow's own stage files are read, because copies made elsewhere carry the time of
+# the copy.
+SCAN_FROM_STAGE := $(if $(filter-out file undefined,$(foreach variable,SCAN_TOP_NETLIST SCAN_TOP_DB \
+	SCAN_TOP_CHAINS SCAN_BANK_NETLIST SCAN_BANK_CHAINS,$(origin $(variable)))),no,yes)
+scan_capture_snapshot = mkdir -p $(SCAN_CAPTURE_RUN) \
+	&& for file in $(SCAN_TOP_CHAINS) $(SCAN_BANK_CHAINS) $(SCAN_BANK_NETLIST); do \
+	test -r $$file || { echo "cannot read $$file"; exit 1; }; done \
+	&& if [ $(SCAN_FROM_STAGE) = yes ] && [ $(SCAN_BANK_CHAINS) -nt $(SCAN_BANK_NETLIST) ]; then \
+	echo "$(SCAN_BANK_CHAINS) is newer than $(SCAN_BANK_NETLIST)"; exit 1; fi \
+	&& if [ -n "$(SCAN_TOP_NETLIST)" ]; then \
+	test -r $(SCAN_TOP_NETLIST) || { echo "cannot read $(SCAN_TOP_NETLIST)"; exit 1; }; \
+	if [ $(SCAN_FROM_STAGE) = yes ] && [ $(SCAN_TOP_CHAINS) -nt $(SCAN_TOP_NETLIST) ]; then \
+	echo "$(SCAN_TOP_CHAINS) is newer than $(SCAN_TOP_NETLIST)"; exit 1; fi; \
+	cp $(SCAN_TOP_NETLIST) $(SCAN_CAPTURE_RUN)/top.v; \
+	else test -r "$(SCAN_TOP_DB)" || { echo "no netlist and no database for stage $(SCAN_STAGE)"; exit 1; }; \
+	if [ $(SCAN_FROM_STAGE) = yes ] && [ $(SCAN_TOP_CHAINS) -nt $(SCAN_TOP_DB) ]; then \
+	echo "$(SCAN_TOP_CHAINS) is newer than $(SCAN_TOP_DB)"; exit 1; fi; \
+	cp $(SCAN_TOP_DB) $(SCAN_CAPTURE_RUN)/top.odb \
+	&& DB=$(SCAN_CAPTURE_RUN)/top.odb NETLIST=$(SCAN_CAPTURE_RUN)/top.v \
+	$(call layout,scripts/scan_flush/write_netlist.tcl,$(SCAN_CAPTURE_RUN)/netlist.log); fi \
+	&& cp $(SCAN_TOP_CHAINS) $(SCAN_CAPTURE_RUN)/top_chains.txt && cp $(SCAN_BANK_CHAINS) $(SCAN_CAPTURE_RUN)/bank_chains.txt \
+	&& cp $(SCAN_BANK_NETLIST) $(SCAN_CAPTURE_RUN)/bank.v \
+	&& $(call scan_lengths,$(SCAN_CAPTURE_RUN)/bank_chains.txt,$(SCAN_CAPTURE_RUN)/top_chains.txt,$(SCAN_CAPTURE_RUN))
+
+# file list: $(call scan_capture_files,BANK_NETLIST,TOP_NETLIST,FILE_LIST)
+scan_capture_files = printf '%s\n' $(SCAN_CELLS) $(SCAN_MODEL) $(1) $(2) scripts/scan_capture/tb_scan_capture.sv > $(3)
+
+# $(call simulate_capture,INCLUDE_DIR,FILE_LIST,LOG,PLUSARGS)
+simulate_capture = $(SIMULATOR_TOOL) sim -nospecify -DFUNCTIONAL -I$(1) -f $(2) --top tb_scan_capture \
+	--seed 1 --threads $(THREADS) $(4) > $(3) 2>&1
+
+scan_capture: SHELL := /bin/bash
+scan_capture:
+	@$(scan_capture_snapshot)
+	@$(call scan_capture_files,$(SCAN_CAPTURE_RUN)/bank.v,$(SCAN_CAPTURE_RUN)/top.v,$(SCAN_CAPTURE_RUN)/files.f)
+	@start=$$(date +%s); $(call simulate_capture,$(SCAN_CAPTURE_RUN),$(SCAN_CAPTURE_RUN)/files.f,$(SCAN_CAPTURE_LOG),$(SCAN_CAPTURE_ARGS)); \
+	status=$$?; echo "scan capture $$(( $$(date +%s) - start )) s" > $(SCAN_CAPTURE_LOG:.log=_runtime.txt); \
+	if grep -q '^SCAN CAPTURE' $(SCAN_CAPTURE_LOG); then sed -n '/^capture  session/,/^SCAN CAPTURE/p' $(SCAN_CAPTURE_LOG); \
+	else tail -20 $(SCAN_CAPTURE_LOG); fi; \
+	grep -q '^SCAN CAPTURE PASS' $(SCAN_CAPTURE_LOG) && [ $$status -eq 0 ] \
+	|| { echo "scan_capture failed, log $(SCAN_CAPTURE_LOG)"; exit 1; }
+	@echo "scan_capture: $(SCAN_STAGE) netlist of the top, log $(SCAN_CAPTURE_LOG)"
+
+# The run must fail on a copy of the top whose CAPTURE registers lose their test-mode reset
+# hold (u_test_hold with B tied low), and fail with bursts at the reset default.
+SCAN_CAPTURE_CASE := $(SCAN_CAPTURE_RUN)/cases/no_test_hold
+scan_capture_case: SHELL := /bin/bash
+scan_capture_case:
+	@$(scan_capture_snapshot)
+	@mkdir -p $(SCAN_CAPTURE_CASE)
+	@python3 tests/cases/scan_capture/drop_test_hold.py --netlist $(SCAN_CAPTURE_RUN)/top.v --output $(SCAN_CAPTURE_CASE)/top.v
+	@$(call scan_capture_files,$(SCAN_CAPTURE_RUN)/bank.v,$(SCAN_CAPTURE_CASE)/top.v,$(SCAN_CAPTURE_CASE)/files.f)
+	@if $(call simulate_capture,$(SCAN_CAPTURE_RUN),$(SCAN_CAPTURE_CASE)/files.f,$(SCAN_CAPTURE_CASE)/capture.log,); then \
+	echo "scan_capture passed a top without the test-mode hold on CAPTURE"; exit 1; fi
+	@grep -q '^SCAN CAPTURE FAIL' $(SCAN_CAPTURE_CASE)/capture.log \
+	|| { tail -5 $(SCAN_CAPTURE_CASE)/capture.log; echo "scan_capture did not finish on the case"; exit 1; }
+	@grep -q -E ' [1-9][0-9]* bursts at the reset default' $(SCAN_CAPTURE_CASE)/capture.log \
+	|| { echo "scan_capture failed on the case, but with no burst at the reset default"; exit 1; }
+	@grep -e '^scan capture:' $(SCAN_CAPTURE_CASE)/capture.log
+	@echo "scan_capture failed on the top without the test-mode hold, as it must"
