@@ -50,8 +50,20 @@ reason = "asserted asynchronously, released through a two-flop reset synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_clock_registers.rate_select", "u_rate_mux.pll_divider[2]", "u_registers.core_ready", "u_request_fifo.read_gray", "u_request_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
-reason = "RATE into each rate-mux leg, the pll_clk activity bit into the ref_clk leg, the core's ready flag into the ring side, and the Gray pointers of both ring FIFOs, each through a two-flop synchronizer"
+from = ["u_clock_registers.rate_select", "u_registers.core_ready", "u_request_fifo.read_gray", "u_request_fifo.write_gray", "u_response_fifo.read_gray", "u_response_fifo.write_gray"]
+reason = "RATE into each rate-mux leg, the core's ready flag into the ring side, and the Gray pointers of both ring FIFOs, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["pll_clk"]
+to = ["u_rate_mux.high_seen", "u_rate_mux.low_seen"]
+reason = "the rate mux stop detector: each level of pll_clk clears the ref_clk shift register that counts the other level, so a flag rises only after pll_clk has stood still for 4 ref_clk edges; a release meets a first stage whose D is constant"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
+to = ["u_rate_mux.pll_enable", "u_rate_mux.pll_free"]
+reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value"
 
 [[crossing]]
 scheme = "qualified"

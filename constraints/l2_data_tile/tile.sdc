@@ -47,7 +47,7 @@ switch $mode {
         # Same reason as above.
         set_case_analysis 1 [get_ports scan_en]
         # The rate mux output is not used while the chains shift. Its legs are held as in
-        # full mode, so that the ref_clk-side pll_allowed is not timed as a gate of pll_clk.
+        # full mode, so that the stop detector's flag is not timed as a gate of pll_clk.
         set_case_analysis 1 [get_pins $pll_leg_gate/B]
         # Same reason as above.
         set_case_analysis 1 [get_pins $pll_leg_gate/C]
@@ -183,17 +183,28 @@ set_false_path -hold -to $ready_sync
 # RATE is held on the ring side and reaches each rate mux leg through a two-flop
 # synchronizer, as does each leg's enable for the other leg's interlock.
 set select_syncs [get_pins {u_rate_mux.u_rate_pll_sync.first*/D u_rate_mux.u_rate_ref_sync.first*/D
-    u_rate_mux.u_ref_on_pll_sync.first*/D u_rate_mux.u_pll_on_ref_sync.first*/D}]
+    u_rate_mux.u_ref_off_pll_sync.first*/D u_rate_mux.u_pll_on_ref_sync.first*/D}]
 set_max_delay 8.0 -ignore_clock_latency -to $select_syncs
 # Same reason as above.
 set_false_path -hold -to $select_syncs
 
-# pll activity detector
-# Bit 2 of the pll_clk divider is sampled by a two-flop synchronizer on ref_clk.
-set activity_sync [get_pins u_rate_mux.u_pll_activity_sync.first*/D]
-set_max_delay 8.0 -ignore_clock_latency -to $activity_sync
+# pll stop detector
+# The level of pll_clk clears the detector's ref_clk shift registers asynchronously, which
+# is the point of the detector. Paths through their reset pins get the crossing bound and
+# no hold check, since a release meets a first stage whose D is constant, with three more
+# stages before the flag.
+set stop_detector_resets [get_pins {u_rate_mux.high_seen*/RESET_B u_rate_mux.low_seen*/RESET_B}]
+set_max_delay 8.0 -ignore_clock_latency -through $stop_detector_resets
 # Same reason as above.
-set_false_path -hold -to $activity_sync
+set_false_path -hold -through $stop_detector_resets
+# The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises
+# only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls
+# only with a pll_clk edge, where those flops' D equals their reset value or either value
+# is safe.
+set stop_flag [get_cells {u_rate_mux.high_seen[3]* u_rate_mux.low_seen[3]*}]
+set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]
+# Same reason as above.
+set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]
 
 # capture settings
 # CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it

@@ -131,8 +131,6 @@ module l2_data_tile (
   rate_mux u_rate_mux (
     .pll_clk         (pll_clk),
     .ref_clk         (ref_clk),
-    .ring_reset_in_n (ring_rst_n),
-    .test_mode       (test_mode),
     .rate_select     (rate_select),
     .clk_out         (mission_clk)
   );
