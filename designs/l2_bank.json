@@ -70,7 +70,9 @@
       "+test=rate_switch",
       "+test=safe",
       "+test=registers",
-      "+test=capture"
+      "+test=capture",
+      "+test=pll_restart",
+      "+test=ring_reset_fifo"
     ]
   },
   "spec": "doc/interface.rst",

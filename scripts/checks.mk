@@ -40,7 +40,8 @@ CI_STEPS := \
 	"tile synthesis|$(MAKE) --no-print-directory DESIGN=l2_data_tile synth" \
 	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
-	"four-state reset|$(MAKE) --no-print-directory reset_x"
+	"four-state reset|$(MAKE) --no-print-directory reset_x" \
+	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
@@ -62,15 +63,18 @@ ci:
 # command on it, then the project's own checks. Every step runs, and the target fails if any
 # step failed, so a miss is reported with the rest.
 SIGNOFF_OUT := build/signoff_steps
+SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
 	"partition layout|$(MAKE) --no-print-directory DESIGN=l2_bank all" \
-	"partition sign-off|signoff run signoff/l2_bank.toml -j 8" \
+	"partition sign-off|signoff run signoff/l2_bank.toml -j 8 $(SIGNOFF_ARGS)" \
 	"tile layout|$(MAKE) --no-print-directory DESIGN=l2_data_tile all" \
-	"tile sign-off|signoff run signoff/l2_data_tile.toml -j 8" \
+	"tile sign-off|signoff run signoff/l2_data_tile.toml -j 8 $(SIGNOFF_ARGS)" \
 	"partition clock tree|$(MAKE) --no-print-directory DESIGN=l2_bank check_clock check_clock_case" \
 	"tile checks|$(MAKE) --no-print-directory DESIGN=l2_data_tile tile_checks" \
 	"tile check cases|$(MAKE) --no-print-directory DESIGN=l2_data_tile flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
 	"scan flush|$(MAKE) --no-print-directory SCAN_STAGE=final scan_flush scan_flush_cases scan_settle scan_settle_case" \
+	"scan capture|$(MAKE) --no-print-directory SCAN_STAGE=final scan_capture scan_capture_case" \
+	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
 	"hand-off views|$(MAKE) --no-print-directory handoff"
 
@@ -102,3 +106,49 @@ handoff:
 	cp -r constraints/l2_bank constraints/l2_data_tile $(HANDOFF)/constraints/
 	@cd $(HANDOFF) && sha256sum $$(find . -type f | sort) > SHA256SUMS
 	@echo "hand-off views in $(HANDOFF): $$(ls $(HANDOFF) | tr '\n' ' ')"
+
+# PLL starts and restarts at swept phases of ref_clk, on the RTL: from a rate mux forced to a stale
+# state with pll_clk held low and held high, and from random starts of the tile for three seeds.
+RATE_RESTART := build/rate_restart
+RATE_RESTART_SEEDS := 1 2 3
+BENCH_FILES := $(shell cat tb/bench.f)
+BENCH_TOP := tb_l2_data_tile
+
+# verdict of one run: $(call restart_verdict,LOG,NAME,EXIT_STATUS)
+restart_verdict = if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(1); then echo "pass  $(2)"; \
+	else echo "FAIL  $(2) (log $(1))"; failed=$$((failed + 1)); fi; \
+	grep -e 'PLL starts' $(1) | sed 's/^/        /'; grep -m 6 'ERROR' $(1) | sed 's/^/        /'
+
+.PHONY: rate_restart rate_restart_case
+rate_restart: SHELL := /bin/bash
+rate_restart:
+	@mkdir -p $(RATE_RESTART)
+	@printf '%s\n' $(KIT_VERILOG) $(TILE_RTL) $(BENCH_FILES) > $(RATE_RESTART)/files.f
+	@failed=0; \
+	for held in 0 1; do log=$(RATE_RESTART)/stale_held_$$held.log; \
+	$(call simulate_defined,$(RATE_RESTART)/files.f,$(BENCH_TOP),$$log,+test=pll_restart +pll_held=$$held,STALE_RATE_MUX); \
+	status=$$?; $(call restart_verdict,$$log,stale rate mux with pll_clk held $$held,$$status); done; \
+	for seed in $(RATE_RESTART_SEEDS); do log=$(RATE_RESTART)/random_$$seed.log; \
+	$(call simulate_random_start,$(RATE_RESTART)/files.f,$(BENCH_TOP),$$log,+test=pll_restart,$$seed,l2_data_tile); \
+	status=$$?; $(call restart_verdict,$$log,random start of the tile from seed $$seed,$$status); done; \
+	echo "rate_restart: $$failed of $$(( 2 + $(words $(RATE_RESTART_SEEDS)) )) runs failed"; \
+	[ $$failed -eq 0 ]
+
+# On a copy of the RTL whose PLL leg enable the stop detector cannot clear, the stale start with
+# pll_clk held low must fail at power-up or at the first PLL start.
+RATE_RESTART_CASE := $(RATE_RESTART)/case
+rate_restart_case: SHELL := /bin/bash
+rate_restart_case:
+	@rm -rf $(RATE_RESTART_CASE) && mkdir -p $(RATE_RESTART_CASE) && cp -r rtl $(RATE_RESTART_CASE)/
+	@sed -f tests/cases/rate_restart/pll_enable_without_clear.sed rtl/top/rate_mux.sv > $(RATE_RESTART_CASE)/rtl/top/rate_mux.sv
+	@if cmp -s rtl/top/rate_mux.sv $(RATE_RESTART_CASE)/rtl/top/rate_mux.sv; then \
+	echo "rate_restart_case: the case script left rate_mux.sv unchanged"; exit 1; fi
+	@printf '%s\n' $(KIT_VERILOG) $(addprefix $(RATE_RESTART_CASE)/,$(TILE_RTL)) $(BENCH_FILES) > $(RATE_RESTART_CASE)/files.f
+	@log=$(RATE_RESTART_CASE)/stale_held_0.log; \
+	if $(call simulate_defined,$(RATE_RESTART_CASE)/files.f,$(BENCH_TOP),$$log,+test=pll_restart +pll_held=0,STALE_RATE_MUX); then \
+	echo "rate_restart_case: the stale start with pll_clk held low passed a PLL leg enable without clear"; exit 1; fi; \
+	first=$$(awk '/ERROR \[pll_restart\]/ { print "start"; exit } /^first start after power-up:/ { print "later"; exit }' $$log); \
+	if [ "$$first" != start ]; then \
+	echo "rate_restart_case: the stale start ran to its first restart without an error (log $$log)"; exit 1; fi; \
+	echo "stale start with pll_clk held low failed at the first PLL start, as it must:"; \
+	grep -m 3 'ERROR' $$log | sed 's/^/        /'

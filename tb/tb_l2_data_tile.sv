@@ -22,6 +22,7 @@ module tb_l2_data_tile;
   localparam real PLL_IDLE_SWITCH_NS = 9 * REF_PERIOD_NS;
   localparam real PLL_SHORT_GAP_NS = 1.5 * REF_PERIOD_NS;
   localparam real PLL_SLOW_PERIOD_NS = 12.0;
+  localparam real PLL_SETTLE_NS = 300.0;
 
   localparam logic [1:0] OP_R0 = 2'b00;
   localparam logic [1:0] OP_R1 = 2'b01;
@@ -70,17 +71,35 @@ module tb_l2_data_tile;
   real ring_offset;
   bit pll_run = 1'b1;
   logic pll_hold_level = 1'b0;
+  logic pll_power_up_level;
+  real pll_start_delay;
+  event pll_restart;
 
+  task automatic pll_wave(real first);
+    #(first);
+    forever begin
+      if (pll_run || pll_clk !== pll_hold_level)
+        pll_clk = ~pll_clk;
+      #(pll_period / 2.0);
+    end
+  endtask
+
+  // A restart sets a new phase: the next edge comes pll_start_delay after the event
   initial begin
     real period_ns;
+    real first;
     if ($value$plusargs("period_ns=%f", period_ns))
       pll_period = period_ns;
     nominal_pll_period = pll_period;
-    #(0.5 + ($urandom % 1000) * 0.001 * pll_period);
+    first = 0.5 + ($urandom % 1000) * 0.001 * pll_period + pll_period / 2.0;
     forever begin
-      #(pll_period / 2.0);
-      if (pll_run || pll_clk !== pll_hold_level)
-        pll_clk = ~pll_clk;
+      fork
+        pll_wave(first);
+        @(pll_restart);
+      join_any
+      disable fork;
+      pll_run = 1'b1;
+      first = pll_start_delay;
     end
   end
 
@@ -189,6 +208,46 @@ module tb_l2_data_tile;
     .ring_out_data           (ring_out_data)
   );
 
+`ifdef STALE_RATE_MUX
+  // Rate mux flops at 1, as a power-up may leave them: both leg enables, both release flags and every
+  // synchronizer stage. Held for the first nanoseconds only, before either clock has an edge. The stop
+  // detector starts empty and fills as pll_clk stands still, since a force released under a held
+  // asynchronous clear would leave a flop at its forced value, which no flop does.
+  localparam real STALE_RELEASE_NS = 0.4;
+
+  initial begin
+    force dut.u_rate_mux.pll_enable = 1'b1;
+    force dut.u_rate_mux.ref_enable = 1'b1;
+    force dut.u_rate_mux.u_rate_pll_sync.first = 1'b1;
+    force dut.u_rate_mux.u_rate_pll_sync.q = 1'b1;
+    force dut.u_rate_mux.u_ref_off_pll_sync.first = 1'b1;
+    force dut.u_rate_mux.u_ref_off_pll_sync.q = 1'b1;
+    force dut.u_rate_mux.u_rate_ref_sync.first = 1'b1;
+    force dut.u_rate_mux.u_rate_ref_sync.q = 1'b1;
+    force dut.u_rate_mux.u_pll_on_ref_sync.first = 1'b1;
+    force dut.u_rate_mux.u_pll_on_ref_sync.q = 1'b1;
+    force dut.u_rate_mux.u_pll_stopped_sync.first = 1'b1;
+    force dut.u_rate_mux.u_pll_stopped_sync.q = 1'b1;
+    force dut.u_rate_mux.pll_free = 1'b1;
+    force dut.u_rate_mux.ref_released = 1'b1;
+    #(STALE_RELEASE_NS);
+    release dut.u_rate_mux.pll_enable;
+    release dut.u_rate_mux.ref_enable;
+    release dut.u_rate_mux.u_rate_pll_sync.first;
+    release dut.u_rate_mux.u_rate_pll_sync.q;
+    release dut.u_rate_mux.u_ref_off_pll_sync.first;
+    release dut.u_rate_mux.u_ref_off_pll_sync.q;
+    release dut.u_rate_mux.u_rate_ref_sync.first;
+    release dut.u_rate_mux.u_rate_ref_sync.q;
+    release dut.u_rate_mux.u_pll_on_ref_sync.first;
+    release dut.u_rate_mux.u_pll_on_ref_sync.q;
+    release dut.u_rate_mux.u_pll_stopped_sync.first;
+    release dut.u_rate_mux.u_pll_stopped_sync.q;
+    release dut.u_rate_mux.pll_free;
+    release dut.u_rate_mux.ref_released;
+  end
+`endif
+
   // Error reporting
   function automatic void fail(string message);
     errors++;
@@ -214,6 +273,8 @@ module tb_l2_data_tile;
   // Core clock monitor
 
   bit phase_check;
+  bit phase_unknown_allowed;
+  logic l2_previous = 1'bx;
   real l2_last_change = -1.0;
   real l2_last_rise = -1.0;
   real l2_period;
@@ -227,9 +288,10 @@ module tb_l2_data_tile;
     real phase;
     now = $realtime;
     if (phase_check) begin
-      if ($isunknown(l2_clk))
-        fail("l2_clk is unknown");
-      else if (l2_last_change >= 0.0) begin
+      if ($isunknown(l2_clk)) begin
+        if (!phase_unknown_allowed)
+          fail("l2_clk is unknown");
+      end else if (l2_last_change >= 0.0) begin
         phase = now - l2_last_change;
         if (phase < min_phase)
           min_phase = phase;
@@ -248,11 +310,19 @@ module tb_l2_data_tile;
       end
       l2_last_rise = now;
     end
-    l2_last_change = now;
+
+    // Before the resets end a four-state start may leave l2_clk unknown, and a phase next to an unknown
+    // stretch has no defined length.
+    if (phase_unknown_allowed && ($isunknown(l2_clk) || $isunknown(l2_previous)))
+      l2_last_change = -1.0;
+    else
+      l2_last_change = now;
+    l2_previous = l2_clk;
   end
 
   task automatic phase_check_on();
     l2_last_change = -1.0;
+    phase_unknown_allowed = 1'b0;
     phase_check = 1'b1;
   endtask
 
@@ -277,6 +347,55 @@ module tb_l2_data_tile;
     repeat (cycles) @(posedge ref_clk);
     if (l2_target_run < 2)
       fail($sformatf("%s: l2_clk period %.3f ns, expected %.3f ns", what, l2_period, period));
+  endtask
+
+  // Leg of each l2_clk rise, from the clock that rose with it. A handover must leave out at least one
+  // period of the old clock, since the old leg stops low before the new one starts.
+  typedef enum int {LEG_NONE, LEG_REF, LEG_PLL} leg_t;
+  localparam real LEG_MATCH_NS = 0.05;
+  bit leg_check;
+  leg_t leg_now;
+  int leg_handovers;
+  real leg_last_rise;
+  real pll_rise_time = -1.0;
+  real ref_rise_time = -1.0;
+
+  always @(posedge pll_clk)
+    pll_rise_time = $realtime;
+
+  always @(posedge ref_clk)
+    ref_rise_time = $realtime;
+
+  always @(posedge l2_clk) begin
+    real now;
+    bit from_pll;
+    bit from_ref;
+    leg_t leg;
+    now = $realtime;
+    if (leg_check) begin
+      // let the source's own edge be recorded first
+      #(0.001);
+      from_pll = now - pll_rise_time < LEG_MATCH_NS;
+      from_ref = now - ref_rise_time < LEG_MATCH_NS;
+      leg = from_pll ? LEG_PLL : LEG_REF;
+      if (!from_pll && !from_ref)
+        fail("l2_clk rose with neither pll_clk nor ref_clk");
+      else if (from_pll != from_ref) begin
+        if (leg_now != LEG_NONE && leg != leg_now) begin
+          leg_handovers++;
+          if (now - leg_last_rise < (leg_now == LEG_REF ? REF_PERIOD_NS : pll_period) - LEG_MATCH_NS)
+            fail($sformatf("l2_clk moved to %s %.3f ns after the last rise from the other clock",
+                           leg == LEG_PLL ? "pll_clk" : "ref_clk", now - leg_last_rise));
+        end
+        leg_now = leg;
+        leg_last_rise = now;
+      end
+    end
+  end
+
+  task automatic leg_check_on();
+    leg_now = LEG_NONE;
+    leg_check = 1'b1;
   endtask
 
   // scan_out is held at 0 outside test mode
@@ -633,6 +752,8 @@ module tb_l2_data_tile;
   bit ring_deadline_reported;
   int ring_last_edge;
   real ring_first_time;
+  real ring_last_time;
+  real ring_reset_fall_time;
   int ring_rx_count;
   logic [1:0] ring_rx_status;
   logic [31:0] ring_rx_data;
@@ -725,6 +846,7 @@ module tb_l2_data_tile;
         if (ring_in_last) begin
           ring_pending = 1'b1;
           ring_last_edge = ring_edge;
+          ring_last_time = $realtime;
           ring_deadline_reported = 1'b0;
         end
       end
@@ -1052,8 +1174,9 @@ module tb_l2_data_tile;
   task automatic ring_reset_begin();
     avoid_ring_edge();
     ring_rst_n = 1'b0;
+    ring_reset_fall_time = $realtime;
     ring_reset_count++;
-    model.ring_reset();
+    model.ring_reset(test_mode === 1'b1);
   endtask
 
   task automatic ring_reset_end();
@@ -2407,16 +2530,40 @@ module tb_l2_data_tile;
       enter_test_mode();
       shift_cycles(12);
       expect_core_period(SHIFT_PERIOD_NS, 10, "shift");
-      capture_check(settings[i]);
+
+      // ring resets in test mode, before a capture and between two, leave the burst as programmed
+      if (i % 2 == 1) begin
+        ring_reset_pulse(RESET_MIN_NS);
+        shift_cycles(4);
+      end
+      if (model.capture !== settings[i])
+        fail($sformatf("model holds CAPTURE %h in test mode, %h was programmed", model.capture, settings[i]));
+      capture_check(model.capture);
       shift_cycles(6);
-      if (i == 2) begin
-        capture_check(settings[i]);
+      if (i == 2 || i % 2 == 1) begin
+        if (i % 2 == 1) begin
+          ring_reset_pulse(RESET_MIN_NS);
+          shift_cycles(2);
+        end
+        capture_check(model.capture);
         shift_cycles(3);
       end
       leave_test_mode();
+
+      // the ring reset on leaving test mode restores the defaults
+      ring_check_read(REG_CAPTURE);
+      ring_check_read(REG_RATE);
     end
     ring_check_read(REG_CAPTURE);
     ring_check_read(REG_ID);
+
+    // and so does one in mission use
+    ring_write(REG_CAPTURE, 32'h0000_0A04);
+    ring_write(REG_RATE, 32'h1);
+    ring_reset_pulse(RESET_MIN_NS);
+    ring_check_read(REG_CAPTURE);
+    ring_check_read(REG_RATE);
+    wait_core_period(REF_PERIOD_NS, "ring reset after test mode");
     traffic(1'b1, 100, 100);
     wait_l2(50);
     traffic(1'b1, 100, 50);
@@ -2465,6 +2612,336 @@ module tb_l2_data_tile;
   endtask
 
   // ---------------------------------------------------------------------
+  // PLL restarts
+
+  // First rise of a restarted pll_clk, in ns after a rising edge of ref_clk: 1 ns after the falling edge,
+  // just after either edge, then the whole period in half-nanosecond steps
+  real restart_phases [$];
+
+  task automatic fill_restart_phases();
+    restart_phases = '{11.0, 0.1, 10.1, 9.9, 19.9, 12.0, 0.6};
+    for (int i = 0; i < 40; i++)
+      restart_phases.push_back(0.25 + i * 0.5);
+  endtask
+
+  // Start the stopped PLL so that its first rise comes at the given phase of ref_clk. A PLL held high
+  // falls half a period before that rise.
+  task automatic restart_pll(real phase);
+    real first;
+    @(posedge ref_clk);
+    first = pll_clk === 1'b1 ? phase - pll_period / 2.0 : phase;
+    if (first < 0.05)
+      first += REF_PERIOD_NS;
+    pll_start_delay = first;
+    -> pll_restart;
+  endtask
+
+  function automatic void check_handovers(int handovers_before, int expected, string what);
+    if (leg_handovers - handovers_before != expected)
+      fail($sformatf("%s: l2_clk changed leg %0d times, expected %0d", what, leg_handovers - handovers_before,
+                     expected));
+  endfunction
+
+  int section_errors;
+  int section_starts;
+
+  task automatic end_section(string name, int starts);
+    $display("%s: %0d PLL starts, %0d errors", name, starts - section_starts, errors - section_errors);
+    section_errors = errors;
+    section_starts = starts;
+  endtask
+
+  task automatic ring_writes_until(ref bit stop);
+    while (!stop) begin
+      write_elements(1);
+      if ($urandom_range(3) == 0)
+        ring_check_read(REG_ELEMENT + 10'($urandom_range(15)));
+    end
+  endtask
+
+  // Stopped while selected, so that the PLL leg keeps its enable, then restarted at one phase
+  task automatic stop_and_restart(logic level, real phase);
+    int handovers_before;
+    string what;
+    what = $sformatf("pll_clk stopped %s while selected, restarted at %.2f ns", level ? "high" : "low", phase);
+    check_forced_switch(level, what);
+    wait_ring($urandom_range(2));
+    handovers_before = leg_handovers;
+    restart_pll(phase);
+    wait_core_period(pll_period, what);
+    check_handovers(handovers_before, 1, what);
+  endtask
+
+  task automatic test_pll_restart();
+    bit stop;
+    int handovers_before;
+    int restarts;
+    logic level;
+    bit to_pll;
+    string what;
+    fill_restart_phases();
+    traffic(1'b1, 100, 50);
+    leg_check_on();
+
+    // power-up with the PLL off, RATE 1 before it starts, first rise 1 ns after a falling edge of ref_clk
+    expect_core_period(REF_PERIOD_NS, 10, "power-up with pll_clk off");
+    write_elements(2);
+    ring_write(REG_RATE, 32'h1);
+    expect_core_period(REF_PERIOD_NS, 40, "RATE 1 with pll_clk off");
+    if (leg_now != LEG_REF)
+      fail("l2_clk not on ref_clk before the PLL started");
+    write_elements(2);
+    handovers_before = leg_handovers;
+    restart_pll(restart_phases[0]);
+    restarts++;
+    wait_core_period(pll_period, "PLL started with RATE 1");
+    check_handovers(handovers_before, 1, "PLL started with RATE 1");
+    end_section("first start after power-up", restarts);
+
+    // stopped high and low while selected, restarted across a ref_clk period, under ring writes
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (restart_phases[i]) begin
+        stop = 1'b0;
+        fork
+          begin
+            stop_and_restart(1'((i + pass) % 2), restart_phases[i]);
+            stop = 1'b1;
+          end
+          ring_writes_until(stop);
+        join
+        restarts++;
+      end
+    end
+    end_section("stopped while selected", restarts);
+
+    // restarted with RATE 0: the stale enable must not let a pll_clk pulse through
+    for (int i = 0; i < 10; i++) begin
+      check_forced_switch(1'(i % 2), "pll_clk stopped before RATE 0");
+      ring_write(REG_RATE, 32'h0);
+      handovers_before = leg_handovers;
+      restart_pll(restart_phases[(i * 5) % restart_phases.size()]);
+      restarts++;
+      expect_core_period(REF_PERIOD_NS, 20, "pll_clk restarted with RATE 0");
+      check_handovers(handovers_before, 0, "pll_clk restarted with RATE 0");
+      write_elements(1);
+      handovers_before = leg_handovers;
+      set_rate(1'b1);
+      check_handovers(handovers_before, 1, "RATE 1 after a restart with RATE 0");
+    end
+    end_section("restarted with RATE 0", restarts);
+
+    // stopped in the middle of a switch either way, then restarted
+    for (int i = 0; i < 24; i++) begin
+      to_pll = i % 2 == 0;
+      level = 1'((i / 2) % 2);
+      what = $sformatf("pll_clk stopped %s %.1f ns into a switch to %s", level ? "high" : "low", 1.3 + (i / 2) * 8.0,
+                       to_pll ? "pll_clk" : "ref_clk");
+      set_rate(!to_pll);
+      fork
+        ring_write(REG_RATE, {31'b0, to_pll});
+        begin
+          @(ring_packet_ends);
+          wait_ring(1);
+          #(1.3 + (i / 2) * 8.0);
+          stop_pll(level);
+        end
+      join
+      wait_core_period(REF_PERIOD_NS, what);
+      handovers_before = leg_handovers;
+      restart_pll(restart_phases[(i * 3) % restart_phases.size()]);
+      restarts++;
+      if (to_pll) begin
+        wait_core_period(pll_period, what);
+        check_handovers(handovers_before, 1, what);
+      end else begin
+        expect_core_period(REF_PERIOD_NS, 20, what);
+        check_handovers(handovers_before, 0, what);
+      end
+      write_elements(1);
+    end
+    set_rate(1'b1);
+    end_section("stopped in a switch", restarts);
+
+    // restarted around the detector's window, while the forced switch may be under way, each time from
+    // a PLL that has run long enough for the detector to settle
+    for (int i = 0; i < 44; i++) begin
+      level = 1'(i % 2);
+      what = $sformatf("pll_clk stopped %s for %.2f ref_clk cycles", level ? "high" : "low", 2.5 + (i / 2) * 0.25);
+      #(PLL_SETTLE_NS);
+      handovers_before = leg_handovers;
+      stop_pll(level);
+      #((2.5 + (i / 2) * 0.25) * REF_PERIOD_NS);
+      restart_pll(restart_phases[(i * 7) % restart_phases.size()]);
+      restarts++;
+      wait_core_period(pll_period, what);
+      if (leg_handovers - handovers_before > 2)
+        fail($sformatf("%s: l2_clk changed leg %0d times", what, leg_handovers - handovers_before));
+    end
+    end_section("restarted within the detector's window", restarts);
+
+    // runs of a few cycles between stops, so that the detector still holds edges from before a stop
+    for (int i = 0; i < 24; i++) begin
+      level = 1'((i / 2) % 2);
+      what = $sformatf("pll_clk ran %0d cycles between stops %s", 2 + i / 4, level ? "high" : "low");
+      #(PLL_SETTLE_NS);
+      handovers_before = leg_handovers;
+      stop_pll(1'(i % 2));
+      #(5.0 * REF_PERIOD_NS);
+      restart_pll(restart_phases[(i * 11) % restart_phases.size()]);
+      repeat (2 + i / 4)
+        @(posedge pll_clk);
+      stop_pll(level);
+      #((3.0 + i % 4) * REF_PERIOD_NS);
+      restart_pll(restart_phases[(i * 13 + 3) % restart_phases.size()]);
+      restarts += 2;
+      wait_core_period(pll_period, what);
+      if (leg_handovers - handovers_before > 4)
+        fail($sformatf("%s: l2_clk changed leg %0d times", what, leg_handovers - handovers_before));
+    end
+    end_section("runs of a few cycles between stops", restarts);
+
+    for (int e = 0; e < MAX_ELEMENTS; e++)
+      ring_check_read(REG_ELEMENT + 10'(e));
+    quiesce();
+    $display("%0d PLL starts, %0d leg handovers, pll_clk held %s at power-up", restarts, leg_handovers,
+             pll_power_up_level ? "high" : "low");
+  endtask
+
+  // ---------------------------------------------------------------------
+  // Ring reset against the FIFOs
+
+  // Distinct values, all 13 bits used
+  function automatic logic [31:0] element_value(int i);
+    return {19'b0, 13'(13'h0A53 + 13'(i) * 13'h0211)};
+  endfunction
+
+  // A transaction with a ring reset alone k ring_clk cycles after its last byte, early or late in the cycle
+  task automatic ring_cut(input logic [1:0] kind, input logic [9:0] address, input logic [31:0] data, input int k,
+                          input bit late, output bit answered, output bit taken);
+    logic [1:0] status;
+    logic [31:0] value;
+    fork
+      ring_access(kind, address, data, answered, status, value);
+      begin
+        @(ring_packet_ends);
+        wait_ring(k);
+        if (late)
+          #(0.55 * RING_PERIOD_NS);
+        ring_reset_pulse(RESET_MIN_NS);
+      end
+    join
+    taken = ring_last_time >= ring_first_time && ring_last_time < ring_reset_fall_time;
+  endtask
+
+  task automatic forward_other_node(int i);
+    logic [7:0] header;
+    header = {4'(NODE_ADDRESS + 4'(1 + i % 13)), 2'(i % 3 == 0 ? KIND_WRITE : KIND_READ), 2'(i)};
+    if (i % 5 == 4)
+      header = {NODE_ADDRESS, KIND_RESERVED, 2'(i)};
+    ring_forward(header, i % 2);
+  endtask
+
+  task automatic test_ring_reset_fifo();
+    logic [9:0] target;
+    logic [9:0] other;
+    logic [9:0] second;
+    logic [12:0] next;
+    logic [31:0] data;
+    bit answered;
+    bit taken;
+    int ends_edge;
+    int span;
+    int last_k;
+    int iteration;
+    int carried;
+    int dropped;
+    int missed;
+    real cut_after;
+    logic [31:0] value;
+    traffic(1'b1, 50, 50);
+    for (int i = 0; i < MAX_ELEMENTS; i++)
+      ring_write(REG_ELEMENT + 10'(i), element_value(i));
+    ring_write(REG_BIST_LENGTH, 32'h0000_000B);
+    ring_write(REG_INJECT, inject_word(13, 77, 1'b1, 3, 1'b0));
+
+    // the cycles from a write's last byte to the end of its response, on ref_clk
+    fork
+      ring_write(REG_ELEMENT + 10'd1, element_value(1));
+      begin
+        @(ring_packet_ends);
+        ends_edge = ring_edge;
+      end
+    join
+    span = ring_edge - ends_edge;
+    last_k = span + 2 > 20 ? span + 2 : 20;
+    $display("write answered in full %0d ring_clk cycles after its last byte was presented", span);
+
+    for (int clock = 0; clock < 2; clock++) begin
+      for (int k = 0; k <= last_k; k++) begin
+        for (int late = 0; late < 2; late++) begin
+
+          // a write cut by the reset, then that register and others read back
+          iteration++;
+          if (clock == 1)
+            set_rate(1'b1);
+          target = REG_ELEMENT + 10'((k + 5 * late + 3 * clock) % MAX_ELEMENTS);
+          next = ~model.element[target - REG_ELEMENT];
+          // The upper bytes are ignored by the register, so a take shifted by a byte shows.
+          data = {8'(8'h96 ^ k), 8'(8'h3C ^ iteration), 3'b000, next};
+          ring_cut(KIND_WRITE, target, data, k, late, answered, taken);
+          cut_after = ring_reset_fall_time - ring_last_time;
+          if (iteration % 2 == 0)
+            forward_other_node(iteration);
+
+          // An unanswered write may read back old or new, and the model follows what was read. One whose
+          // last byte was taken more than two ring_clk periods before the reset must have been carried out.
+          ring_read(target, value);
+          if (!answered) begin
+            if (value[12:0] === data[12:0])
+              carried++;
+            else
+              dropped++;
+            if (taken && cut_after > 2.0 * RING_PERIOD_NS && value[12:0] !== data[12:0]) begin
+              fail($sformatf("write of %h %.1f ns after its last byte was taken was dropped by the ring reset",
+                             target, cut_after));
+              missed++;
+            end
+          end
+          other = REG_ELEMENT + 10'((target - REG_ELEMENT + 7) % MAX_ELEMENTS);
+          ring_check_read(other);
+          ring_check_read(iteration % 2 ? REG_BIST_LENGTH : REG_INJECT);
+          if (iteration % 2 == 1)
+            forward_other_node(iteration);
+
+          // a read cut by the reset, then reads of other registers at once
+          if (clock == 1)
+            set_rate(1'b1);
+          target = REG_ELEMENT + 10'((k + 9 * late + 4 * clock) % MAX_ELEMENTS);
+          case (iteration % 4)
+            0: other = REG_ELEMENT + 10'((target - REG_ELEMENT + 5) % MAX_ELEMENTS);
+            1: other = REG_BIST_LENGTH;
+            2: other = REG_CAPTURE;
+            default: other = REG_INJECT;
+          endcase
+          second = REG_ELEMENT + 10'((target - REG_ELEMENT + 11) % MAX_ELEMENTS);
+          ring_cut(KIND_READ, target, 32'h0, k, late, answered, taken);
+          ring_check_read(other);
+          ring_check_read(second);
+          ring_check_read(target);
+        end
+      end
+    end
+
+    for (int i = 0; i < MAX_ELEMENTS; i++)
+      ring_check_read(REG_ELEMENT + 10'(i));
+    ring_check_read(REG_RATE);
+    ring_check_read(REG_CAPTURE);
+    quiesce();
+    $display("%0d writes cut by a ring reset: %0d carried out, %0d dropped, %0d dropped after their last byte",
+             carried + dropped, carried, dropped, missed);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Run selection and verdict
 
   task automatic finish_run();
@@ -2499,12 +2976,24 @@ module tb_l2_data_tile;
   endtask
 
   initial begin
+    int held;
     $timeformat(-9, 3, " ns", 14);
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (test_name == "safe")
       pll_run = 1'b0;
+
+    // The PLL is off from power-up, held at a level drawn for the run, and the clock check starts at once.
+    if (test_name == "pll_restart") begin
+      if (!$value$plusargs("pll_held=%d", held))
+        held = $urandom_range(1);
+      pll_power_up_level = 1'(held);
+      pll_hold_level = pll_power_up_level;
+      pll_run = 1'b0;
+      phase_unknown_allowed = 1'b1;
+      phase_check = 1'b1;
+    end
     power_up();
     case (test_name)
       "workload": test_workload();
@@ -2519,6 +3008,8 @@ module tb_l2_data_tile;
       "safe": test_safe();
       "registers": test_registers();
       "capture": test_capture();
+      "pll_restart": test_pll_restart();
+      "ring_reset_fifo": test_ring_reset_fifo();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
