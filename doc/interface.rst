@@ -370,9 +370,10 @@ Ring reset
 ``ring_rst_n`` resets the ring side: packet framing, the byte assembler, the
 response register and, outside test mode, ``RATE`` and ``CAPTURE``.
 ``ring_out_valid`` is 0 while it is low. A packet in progress gets no
-response. One whose last byte was taken before ``ring_rst_n`` fell has been
-passed to the core whole and is carried out there; one cut before its last
-byte is dropped whole. A write in progress therefore takes effect whole or not
+response. One whose last byte was taken more than two ``ring_clk`` periods
+before ``ring_rst_n`` fell has been passed to the core whole and is carried out
+there. One cut earlier, before or just after its last byte, is dropped whole
+or carried out whole. A write in progress therefore takes effect whole or not
 at all, never in part, and the packets after the reset are framed afresh. A
 response that the core finishes for such a packet, during the reset or after
 it, is read out and discarded, so every response after a ring reset answers
