@@ -145,3 +145,65 @@ The plan was reviewed before design work by reviewers who had no part in it, wor
      - minor
      - None needed, because the path keeps about 1.1 ns of slack at slow.
      - partition sign-off, ``full`` mode
+
+Cases after RTL freeze
+----------------------
+
+Three more cases were worked through the plan and the requirements after RTL
+freeze. Each got a directed test that was run on the design as it stood. The
+tests found two faults, which were fixed in the RTL, and one gap in the
+interface, which was settled there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 16 24 19
+
+   * - case
+     - failing case
+     - result on the frozen design
+     - fix
+     - covered by
+   * - C1
+     - In ``safe`` the PLL is off and the ``pll_clk`` leg's enable powers up
+       at 1, or is left at 1 when the PLL stops while selected. No
+       ``pll_clk`` falling edge comes to clear it, and the detector has turned
+       the ``ref_clk`` leg on, so both legs are enabled. The first pulse of a
+       restarted PLL, 1 ns after ``ref_clk`` falls, leaves ``l2_clk`` low for
+       1 ns.
+     - The stated case held, because the detector's allow flag also gated
+       the leg. Restarts within the detector's window failed, with runts of
+       0.3 to 3.7 ns, because the flag came through a divider and a
+       synchronizer.
+     - A stop detector cleared at once by the level of ``pll_clk`` clears
+       the leg's enable asynchronously, gates the leg, and holds it until it
+       has seen the ``ref_clk`` leg on.
+     - ``+test=pll_restart``, ``make rate_restart`` (stale and random start
+       states) and its case, sign-off gatesim from random starts and all ones
+   * - C2
+     - A ring reset alone, after the first word of a write has entered the
+       request FIFO, leaves the core waiting for the rest, so the next
+       packet's first word is taken as data. A read finished by the core
+       during a ring reset leaves its response in the return FIFO to answer
+       the next read.
+     - Held. A packet is staged whole on flops that only a core reset clears,
+       and responses carry the request's sequence number, so a stale one is
+       discarded. A write whose last byte the node had taken up to two
+       ``ring_clk`` periods before the reset could still be dropped, whole.
+     - The interface now says that a write takes effect whole or not at all,
+       that it is carried out once its last byte is more than two
+       ``ring_clk`` periods old, and that every later response answers its
+       own request.
+     - ``+test=ring_reset_fifo``, ``+test=ring_reset``
+   * - C3
+     - Shifting rewrites the burst length or the settle count, either as
+       flops on a chain or through a write strobe decoded by scanned ring
+       flops, so capture gives the wrong number of pulses or gives them
+       before ``scan_en`` has settled.
+     - Shifting held, because ``RATE`` and ``CAPTURE`` were on no chain and
+       refused writes in test mode. A ring reset in test mode, which acts
+       directly there, returned them to their reset values, and the next
+       bursts had 2 pulses after 20 cycles.
+     - The reset of ``RATE`` and ``CAPTURE`` is held off by ``test_mode``
+       through a kit OR gate.
+     - ``make scan_capture`` (load, capture and unload on the final netlists)
+       and its case, ``+test=capture``
