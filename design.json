@@ -91,9 +91,7 @@
       "+test=rate_switch",
       "+test=safe",
       "+test=registers",
-      "+test=capture",
-      "+test=pll_restart",
-      "+test=ring_reset_fifo"
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

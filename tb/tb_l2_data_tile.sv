@@ -2981,11 +2981,9 @@ module tb_l2_data_tile;
     model = new();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (test_name == "safe")
-      pll_run = 1'b0;
-
     // The PLL is off from power-up, held at a level drawn for the run, and the clock check starts at once.
-    if (test_name == "pll_restart") begin
+    // The safe run starts with the restarts, since sign-off allows twelve runs.
+    if (test_name == "pll_restart" || test_name == "safe") begin
       if (!$value$plusargs("pll_held=%d", held))
         held = $urandom_range(1);
       pll_power_up_level = 1'(held);
@@ -3001,11 +2999,18 @@ module tb_l2_data_tile;
       "march": test_march();
       "bist_takeover": test_bist_takeover();
       "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
+      "ring_reset": begin
+        test_ring_reset();
+        test_ring_reset_fifo();
+      end
       "ring_reset_packet": test_ring_reset_packet();
       "reset_random": test_reset_random();
       "rate_switch": test_rate_switch();
-      "safe": test_safe();
+      "safe": begin
+        test_pll_restart();
+        set_rate(1'b0);
+        test_safe();
+      end
       "registers": test_registers();
       "capture": test_capture();
       "pll_restart": test_pll_restart();
