@@ -177,8 +177,9 @@ interface, which was settled there.
      - A stop detector cleared at once by the level of ``pll_clk`` clears
        the leg's enable asynchronously, gates the leg, and holds it until it
        has seen the ``ref_clk`` leg on.
-     - ``+test=pll_restart``, ``make rate_restart`` (stale and random start
-       states) and its case, sign-off gatesim from random starts and all ones
+     - ``+test=safe`` (its restarts run alone as ``+test=pll_restart``),
+       ``make rate_restart`` (stale and random start states) and its case,
+       sign-off gatesim from random starts and all ones
    * - C2
      - A ring reset alone, after the first word of a write has entered the
        request FIFO, leaves the core waiting for the rest, so the next
@@ -193,7 +194,8 @@ interface, which was settled there.
        that it is carried out once its last byte is more than two
        ``ring_clk`` periods old, and that every later response answers its
        own request.
-     - ``+test=ring_reset_fifo``, ``+test=ring_reset``
+     - ``+test=ring_reset`` (its FIFO cuts run alone as
+       ``+test=ring_reset_fifo``)
    * - C3
      - Shifting rewrites the burst length or the settle count, either as
        flops on a chain or through a write strobe decoded by scanned ring

@@ -7,12 +7,13 @@ got directed tests, which were run on the frozen design first.
 Rate mux
 --------
 
-``+test=pll_restart`` starts ``pll_clk`` 1 ns after a ``ref_clk`` falling
-edge from power-up, then stops it high and low while selected and restarts it
-at 47 phases of ``ref_clk``, inside switches, with ``RATE`` 0, across the
-detector's window and after runs of a few cycles. On the frozen rate mux the
-stated case passed, because the detector's allow flag also gated the
-``pll_clk`` leg, but the last two sections failed in every start state::
+``+test=pll_restart`` (the first part of the safe run) starts ``pll_clk`` 1 ns
+after a ``ref_clk`` falling edge from power-up, then stops it high and low
+while selected and restarts it at 47 phases of ``ref_clk``, inside switches,
+with ``RATE`` 0, across the detector's window and after runs of a few cycles.
+On the frozen rate mux the stated case passed, because the detector's allow
+flag also gated the ``pll_clk`` leg, but the last two sections failed in every
+start state::
 
     restarted within the detector's window: 44 PLL starts, 9 errors
     runs of a few cycles between stops: 48 PLL starts, 9 errors
@@ -54,14 +55,14 @@ start with the case's own figure::
 Ring reset against the FIFOs
 ----------------------------
 
-``+test=ring_reset_fifo`` pulses ``ring_rst_n`` alone at every ``ring_clk``
-cycle, early and late, from a packet's last byte to the end of its response,
-on both core clocks. Every write took effect whole or not at all, and every
-response after a reset answered its own request. Writes cut 2.5 to 62 ns
-after their last byte were dropped, whole, because the byte passes the input
-register and the assembler before the packet is staged. The interface had
-just been worded to promise more, and now gives the two-period boundary,
-which the test holds.
+``+test=ring_reset_fifo`` (the second part of the ring_reset run) pulses
+``ring_rst_n`` alone at every ``ring_clk`` cycle, early and late, from a
+packet's last byte to the end of its response, on both core clocks. Every
+write took effect whole or not at all, and every response after a reset
+answered its own request. Writes cut 2.5 to 62 ns after their last byte were
+dropped, whole, because the byte passes the input register and the assembler
+before the packet is staged. The interface had just been worded to promise
+more, and now gives the two-period boundary, which the test holds.
 
 CAPTURE in test mode
 --------------------
