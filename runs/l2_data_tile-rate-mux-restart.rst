@@ -89,3 +89,20 @@ electrical, crossings, sdc, constrained, exceptions`` passed with setup
 +0.269 ns and hold +0.099 ns. The new crossings of the stop detector are
 listed in the sign-off configuration as scheme ``other``, which sign-off
 takes on its reason and does not verify.
+
+Whole run
+---------
+
+``make signoff`` on a clean checkout of commit ``5688811`` rebuilt both levels
+and ended with 12 steps passed and 0 failed::
+
+    pass  partition sign-off (720 s)
+            SIGNOFF PASS l2_bank: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+    pass  tile sign-off (2491 s)
+            SIGNOFF PASS l2_data_tile: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+Tile sign-off gave setup +0.269 ns, hold +0.099 ns, IR drop 1.26% and 0 DRC
+markers. Flat timing gave +0.171 ns setup in ``full`` at slow and +0.065 ns
+hold at fast, and the tile skew was 0.550 ns. No lock folder stood beside
+that checkout, so ``lock`` and ``record`` were not applicable there and
+``signoff.csv`` was not rewritten.
