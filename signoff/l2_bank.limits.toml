@@ -27,3 +27,8 @@ name = ["shift_clk*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# outline at RTL freeze: 2,010.00 x 990.36 um, 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 1991000

@@ -84,3 +84,8 @@ min = 14.7
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 7
+
+# outline at RTL freeze: bounding square of 4,294.08 um, of which the L is three quarters
+[[goal]]
+figure = "die_area_um2"
+max = 18440000
