@@ -156,7 +156,7 @@ VIEW_SPEF_final := $(BUILD)/final/$(DESIGN).spef
 VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 INPUTS_views := $(VIEW_DB_$(VIEW_STAGE)) $(VIEW_SPEF_$(VIEW_STAGE)) $(SDC_ALL) $(FLOW_DIR)/$(DESIGN)/views.tcl \
-	scripts/views_readme.sh $(FLOW_CONFIG) $(FLOW_LIB) tools/tools.mk
+	scripts/views_readme.sh scripts/view_arcs.py $(FLOW_CONFIG) $(FLOW_LIB) tools/tools.mk
 $(VIEWS)/inputs.md5: $(VIEW_DB_$(VIEW_STAGE))
 
 views: $(VIEWS)/$(DESIGN).lef
@@ -169,9 +169,37 @@ $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.md5
 	SPEF=$(VIEW_SPEF_$(VIEW_STAGE)) $(call layout,$(FLOW_DIR)/$(DESIGN)/views.tcl,$(VIEWS)/$$corner.log); done; \
 	STAGE_DIR=$(VIEWS) PREVIOUS=$(VIEW_DB_$(VIEW_STAGE)) VIEW=lef CORNER=slow \
 	$(call layout,$(FLOW_DIR)/$(DESIGN)/views.tcl,$(VIEWS)/lef.log); \
+	for mode in $(VIEW_CHECK_MODES); do for corner in $(VIEW_CORNERS); do \
+	STAGE_DIR=$(VIEWS)/modes/$$mode PREVIOUS=$(VIEW_DB_$(VIEW_STAGE)) VIEW=lib CORNER=$$corner \
+	SDC=$(VIEWS)/sdc/$$mode.sdc SPEF=$(VIEW_SPEF_$(VIEW_STAGE)) \
+	$(call layout,$(FLOW_DIR)/$(DESIGN)/views.tcl,$(VIEWS)/modes/$${mode}_$$corner.log); done; done; \
 	echo "views $$(( $$(date +%s) - start )) s" > $(VIEWS)/runtime.txt
 	@scripts/views_readme.sh $(DESIGN) $(VIEW_STAGE) $(VIEWS) $(VIEW_CORNERS) > $(VIEWS)/README.txt
 	@cat $(VIEWS)/README.txt
+	@$(MAKE) --no-print-directory view_arcs
+
+# The tile reads the full-mode view in every mode. Views written under the safe and shift
+# constraints show that it carries each of their arcs, with the same delays and checks at
+# least as large. scan_en needs no arc, since every mode holds it constant.
+VIEW_CHECK_MODES := safe shift
+VIEW_NEEDS := --needs safe 'req_*,rsp_*,bist_*,inject_*,cfg_*,rst_n' --needs shift 'chain_in*,chain_out*,req_*,rsp_*'
+view_arcs = for corner in $(VIEW_CORNERS); do echo "corner $$corner"; \
+	python3 scripts/view_arcs.py --full $(1)/$(DESIGN)_$$corner.lib \
+	$(foreach mode,$(VIEW_CHECK_MODES),--mode $(mode) $(VIEWS)/modes/$(mode)/$(DESIGN)_$$corner.lib) \
+	$(VIEW_NEEDS) || exit 1; done
+.PHONY: view_arcs view_arcs_case
+view_arcs:
+	@$(call view_arcs,$(VIEWS))
+
+# The check must fail on a full-mode view whose hold checks on chain_in[0] are cut to zero.
+view_arcs_case:
+	@mkdir -p $(VIEWS)/case
+	@for corner in $(VIEW_CORNERS); do sed -f tests/cases/view_arcs/cut_chain_hold.sed \
+	$(VIEWS)/$(DESIGN)_$$corner.lib > $(VIEWS)/case/$(DESIGN)_$$corner.lib; done
+	@if ( $(call view_arcs,$(VIEWS)/case) ) > $(VIEWS)/case/view_arcs.log 2>&1; then \
+	echo "view_arcs passed a view with the chain_in[0] hold checks cut"; exit 1; fi
+	@grep FAIL $(VIEWS)/case/view_arcs.log | head -3
+	@echo "view_arcs failed on the cut view, as it must"
 
 # floorplan and scan targets
 CHECK_DEF ?= $(BUILD)/place/placed.def

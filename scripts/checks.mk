@@ -70,6 +70,7 @@ SIGNOFF_STEPS := \
 	"tile layout|$(MAKE) --no-print-directory DESIGN=l2_data_tile all" \
 	"tile sign-off|signoff run signoff/l2_data_tile.toml -j 8 $(SIGNOFF_ARGS)" \
 	"partition clock tree|$(MAKE) --no-print-directory DESIGN=l2_bank check_clock check_clock_case" \
+	"partition views by mode|$(MAKE) --no-print-directory DESIGN=l2_bank view_arcs view_arcs_case" \
 	"tile checks|$(MAKE) --no-print-directory DESIGN=l2_data_tile tile_checks" \
 	"tile check cases|$(MAKE) --no-print-directory DESIGN=l2_data_tile flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
 	"scan flush|$(MAKE) --no-print-directory SCAN_STAGE=final scan_flush scan_flush_cases scan_settle scan_settle_case" \
