@@ -50,7 +50,8 @@ scan_files = printf '%s\n' $(SCAN_CELLS) $(1) $(2) scripts/scan_flush/tb_scan_fl
 simulate_flush = $(SIMULATOR_TOOL) sim -nospecify -DFUNCTIONAL -I$(1) -f $(2) --top tb_scan_flush \
 	--seed 1 --threads $(THREADS) > $(3) 2>&1
 
-# Flush of all 64 chains through the codec, each chain's length seen at scan_out.
+# Flush of all 64 chains through the codec, each chain's length seen at scan_out, and scan_out
+# held low in windows out of test mode.
 scan_flush: SHELL := /bin/bash
 scan_flush:
 	@$(scan_snapshot)
@@ -61,13 +62,16 @@ scan_flush:
 	@start=$$(date +%s); $(call simulate_flush,$(SCAN_RUN),$(SCAN_RUN)/files.f,$(SCAN_RUN)/flush.log) \
 	|| { tail -20 $(SCAN_RUN)/flush.log; exit 1; }; \
 	echo "scan flush $$(( $$(date +%s) - start )) s" > $(SCAN_RUN)/runtime.txt
-	@grep -e '^group' -e '^scan flush:' $(SCAN_RUN)/flush.log
+	@grep -e '^group' -e '^mode' -e '^scan flush:' $(SCAN_RUN)/flush.log
 	@grep -q 'SCAN FLUSH PASS' $(SCAN_RUN)/flush.log
 	@echo "scan_flush: $(SCAN_STAGE) layout of the top, log $(SCAN_RUN)/flush.log"
 
-# The flush must fail on a chain list with partition chain 5 one flop short, and on a top
-# netlist with the scan inputs of two flops on chains 56 and 57 swapped.
+# The flush must fail on a chain list with partition chain 5 one flop short, on a top netlist
+# with the scan inputs of two flops on chains 56 and 57 swapped, and on two top netlists whose
+# output gate of scan_out[3] sees test_mode stuck: at 0 the chains of channel 3 must fail, and
+# at 1 the windows out of test mode must.
 SCAN_CASES := $(SCAN_RUN)/cases
+SCAN_CODEC_CHANNEL := 3
 scan_flush_cases: SHELL := /bin/bash
 scan_flush_cases: scan_flush
 	@mkdir -p $(SCAN_CASES)/short_chain $(SCAN_CASES)/swapped_links
@@ -86,6 +90,22 @@ scan_flush_cases: scan_flush
 	@grep -q 'SCAN FLUSH FAIL' $(SCAN_CASES)/swapped_links/flush.log
 	@grep -e 'FAIL$$' -e '^group' $(SCAN_CASES)/swapped_links/flush.log
 	@echo "scan_flush failed on the swapped links, as it must"
+	@for level in 0 1; do \
+	folder=$(SCAN_CASES)/codec_enable_$$level; mkdir -p $$folder; \
+	python3 tests/cases/scan_flush/tie_codec_enable.py --netlist $(SCAN_RUN)/top.v --channel $(SCAN_CODEC_CHANNEL) \
+	--level $$level --output $$folder/top.v || exit 1; \
+	$(call scan_files,$(SCAN_RUN)/bank.v,$$folder/top.v,$$folder/files.f); \
+	if $(call simulate_flush,$(SCAN_RUN),$$folder/files.f,$$folder/flush.log); then \
+	echo "scan_flush passed a netlist with test_mode stuck at $$level on the scan_out[$(SCAN_CODEC_CHANNEL)] gate"; exit 1; fi; \
+	grep -q 'SCAN FLUSH FAIL' $$folder/flush.log || { tail -5 $$folder/flush.log; echo "scan_flush did not finish"; exit 1; }; \
+	grep -e 'FAIL$$' -e '^mode check:' -e '^scan flush:' $$folder/flush.log; done
+	@awk '$$1 ~ /^[0-9]+$$/ && $$NF == "FAIL" { failed++; if ($$4 != $(SCAN_CODEC_CHANNEL)) other++ } \
+	END { exit !(failed > 0 && !other) }' $(SCAN_CASES)/codec_enable_0/flush.log \
+	|| { echo "scan_flush failed on test_mode stuck at 0, but not on the chains of channel $(SCAN_CODEC_CHANNEL) alone"; exit 1; }
+	@echo "scan_flush failed on the chains of channel $(SCAN_CODEC_CHANNEL) with test_mode stuck at 0, as it must"
+	@grep -q -E '^mode +[0-9]+ .* FAIL$$' $(SCAN_CASES)/codec_enable_1/flush.log \
+	|| { echo "scan_flush failed on test_mode stuck at 1, but not out of test mode"; exit 1; }
+	@echo "scan_flush failed out of test mode with test_mode stuck at 1, as it must"
 
 # scan_en at slow to the farthest SCE pin, top then partition, against 16 pll_clk cycles of
 # settle wait (SETTLE_CYCLES sets another CAPTURE[15:8])
