@@ -1,4 +1,5 @@
-// Scan flush of the tile netlist: every chain's length seen at scan_out through the codec
+// Scan flush of the tile netlist: every chain's length seen at scan_out through the codec,
+// and scan_out held low whenever test_mode is low
 `timescale 1ns/10ps
 
 module tb_scan_flush;
@@ -20,11 +21,15 @@ module tb_scan_flush;
   localparam int LONGEST = longest_chain();
   localparam int HOLD = LONGEST + MARGIN;
   localparam int STEP_PHASES = 9;
-  // flush, nine steps up and back down, random data, flush
-  localparam int TOTAL_EDGES = HOLD + STEP_PHASES * 2 * HOLD + 2 * HOLD + HOLD;
+  localparam int WINDOWS = 8;
+  localparam int WINDOW_CYCLES = 16;
+  // flush, nine steps up and back down, random data, a load before each window, flush
+  localparam int TOTAL_EDGES = HOLD + STEP_PHASES * 2 * HOLD + 2 * HOLD + WINDOWS * HOLD + HOLD;
 
   logic       shift_clk = 1'b0;
   logic [7:0] scan_in = 8'h00;
+  logic       test_mode = 1'b1;
+  logic       scan_en = 1'b1;
   wire  [7:0] scan_out;
 
   always #(SHIFT_PERIOD / 2) shift_clk = ~shift_clk;
@@ -32,7 +37,7 @@ module tb_scan_flush;
   // Tile in shift
   // The mission clocks stay low, since with test_mode and scan_en high the core and the ring
   // side run from shift_clk alone. The resets are held off because in test mode they reach
-  // the flops directly.
+  // the flops directly. With the mission clocks low, no flop is clocked while test_mode is low.
   l2_data_tile dut (
     .pll_clk                 (1'b0),
     .ref_clk                 (1'b0),
@@ -40,8 +45,8 @@ module tb_scan_flush;
     .shift_clk               (shift_clk),
     .core_rst_n              (1'b1),
     .ring_rst_n              (1'b1),
-    .test_mode               (1'b1),
-    .scan_en                 (1'b1),
+    .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .scan_in                 (scan_in),
     .scan_out                (scan_out),
     .l2_clk                  (),
@@ -115,23 +120,27 @@ module tb_scan_flush;
   int          edges = 0;
   int          mismatches = 0;
   int          unknown_edges = 0;
+  int          model_start = 0;
+  logic [7:0]  model_output = 'x;
   logic [31:0] random_state = 32'h2545f491;
 
   // scan_out after the latest edge against the chain model; a chain counts only once it has
-  // been filled from the first edge on
+  // been filled from model_start on
   task automatic compare_output();
     int last = edges - 1;
     logic [7:0] expected;
     bit defined = 1'b1;
     observed[last] = scan_out;
+    model_output = 'x;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
-      if (last - CHAIN_LENGTH[chain] + 1 < 0) defined = 1'b0;
+      if (last - CHAIN_LENGTH[chain] + 1 < model_start) defined = 1'b0;
     end
     if (!defined) return;
     expected = '0;
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       expected[chain % 8] ^= applied[last - CHAIN_LENGTH[chain] + 1][chain];
     end
+    model_output = expected;
     if ($isunknown(scan_out)) unknown_edges++;
     if (scan_out !== expected) begin
       mismatches++;
@@ -201,6 +210,70 @@ module tb_scan_flush;
     end
   endtask
 
+  // Out of test mode
+  // Each window loads the chains, then drops test_mode (and in odd windows scan_en, as in
+  // mission use) for WINDOW_CYCLES cycles with scan_in moving, and scan_out must read 0
+  // throughout. Leaving test mode hands the resets back to the synchronizers, whose shifted
+  // contents can clear part of the chains. The compactor inputs are therefore read back in
+  // test mode before the next edge, a channel counts as exercised only where that readback
+  // is 1, and the model starts again after each window.
+  function automatic logic [7:0] window_load(input int window);
+    case (window)
+      0: return 8'h55;
+      1: return 8'haa;
+      2: return 8'hff;
+      default: return 8'hxx;
+    endcase
+  endfunction
+
+  logic [7:0] exercised = '0;
+  int         leaking_windows = 0;
+
+  task automatic sample_window(inout logic [7:0] leaked);
+    for (int channel = 0; channel < 8; channel++) begin
+      if (scan_out[channel] !== 1'b0) leaked[channel] = 1'b1;
+    end
+  endtask
+
+  task automatic mission_window(input int window);
+    logic [7:0] model;
+    logic [7:0] held;
+    logic [7:0] leaked = '0;
+    logic [7:0] load = window_load(window);
+    bit         drop_enable = window[0];
+
+    if ($isunknown(load)) repeat (HOLD) shift(next_random());
+    else shift_constant(load, HOLD);
+    model = model_output;
+
+    test_mode = 1'b0;
+    if (drop_enable) scan_en = 1'b0;
+    for (int cycle = 0; cycle < WINDOW_CYCLES; cycle++) begin
+      #(SHIFT_PERIOD / 4);
+      sample_window(leaked);
+      scan_in = next_random();
+      @(posedge shift_clk);
+      #(SHIFT_PERIOD / 4);
+      sample_window(leaked);
+      @(negedge shift_clk);
+    end
+    sample_window(leaked);
+
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    #(SHIFT_PERIOD / 4);
+    held = scan_out;
+    for (int channel = 0; channel < 8; channel++) begin
+      if (held[channel] === 1'b1) exercised[channel] = 1'b1;
+    end
+    if (leaked != '0) leaking_windows++;
+    model_start = edges;
+
+    $display("mode   %6d  %7d  %s  %08b  %08b  %08b  %s", window, !drop_enable,
+             $isunknown(load) ? "  random" : $sformatf("%08b", load), model, held, leaked,
+             (leaked == '0) ? "pass" : "FAIL");
+  endtask
+
   // Run
   initial begin
     int failed_chains;
@@ -216,12 +289,19 @@ module tb_scan_flush;
     end
 
     repeat (2 * HOLD) shift(next_random());
+
+    $display("mode   window  scan_en  loaded    model     held      leaked    result");
+    for (int window = 0; window < WINDOWS; window++) mission_window(window);
+    $display("mode check: %0d windows of %0d cycles, channels exercised %08b, %0d windows with scan_out not 0",
+             WINDOWS, WINDOW_CYCLES, exercised, leaking_windows);
+
     shift_constant(8'h00, HOLD);
 
     report_chains(failed_chains);
     $display("scan flush: %0d edges, %0d mismatching, %0d with unknown scan_out, %0d chains failed",
              edges, mismatches, unknown_edges, failed_chains);
-    if (mismatches == 0 && failed_chains == 0 && edges == TOTAL_EDGES) begin
+    if (mismatches == 0 && failed_chains == 0 && edges == TOTAL_EDGES
+        && leaking_windows == 0 && exercised == 8'hff) begin
       $display("SCAN FLUSH PASS");
     end else begin
       $display("SCAN FLUSH FAIL");
