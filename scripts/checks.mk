@@ -153,3 +153,12 @@ rate_restart_case:
 	echo "rate_restart_case: the stale start ran to its first restart without an error (log $$log)"; exit 1; fi; \
 	echo "stale start with pll_clk held low failed at the first PLL start, as it must:"; \
 	grep -m 3 'ERROR' $$log | sed 's/^/        /'
+
+# The delays behind the stop detector's race window in the plan, on the final tile.
+.PHONY: rate_mux_window
+rate_mux_window:
+	@mkdir -p build/rate_mux_window
+	@STAGE_DIR=build/rate_mux_window DESIGN=l2_data_tile PREVIOUS=build/l2_data_tile/final/l2_data_tile.odb \
+	SDC=constraints/l2_data_tile/full.sdc SPEF=build/l2_data_tile/final/l2_data_tile.spef \
+	$(call layout,scripts/rate_mux_window.tcl,build/rate_mux_window/window.log)
+	@grep -e '^===' -e 'data arrival' -e '^Delay =' build/rate_mux_window/window.log

@@ -63,7 +63,7 @@ reason = "the rate mux stop detector: each level of pll_clk clears the ref_clk s
 scheme = "other"
 from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.pll_enable", "u_rate_mux.pll_free"]
-reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value"
+reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value. A restart edge within about 0.5 ns of the 4th ref_clk edge of a low stop, with the pll_clk leg on, can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
 
 [[crossing]]
 scheme = "qualified"
