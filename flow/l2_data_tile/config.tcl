@@ -77,6 +77,12 @@ set synchronizer_first_stages {*.first *.first$*}
 # placement
 set place_density 0.55
 
+# Read muxes, repair buffers and antenna diodes gathered against the partitions' service
+# pins and left one gcell short of tracks at global route, so a band along each service
+# edge takes cells at a lower density.
+set service_band_depth 25.2
+set service_band_density 35
+
 # clock source
 # The rate mux and the clock controller are held in a region beside the clock pins on the
 # south edge, where the trunk to the notch corner starts.

@@ -28,6 +28,20 @@ foreach inst [$block getInsts] {
 puts [format "clock source region: %d cells in (%.1f %.1f) (%.1f %.1f)" $members [microns $region_xl] \
     [microns $region_yl] [microns $region_xh] [microns $region_yh]]
 
+# service pin bands
+# Banks 0 and 1 face their service pins west, banks 2 and 3 south.
+foreach bank [bank_instances] {
+    set box [$bank getBBox]
+    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] xl yl xh yh
+    if {[$bank getOrient] eq "R0"} {
+        set band [list [expr {$xl - $service_band_depth}] $yl $xl $yh]
+    } else {
+        set band [list $xl [expr {$yl - $service_band_depth}] $xh $yl]
+    }
+    create_blockage -region $band -max_density $service_band_density
+    puts "service band of [$bank getName]: $band at $service_band_density%"
+}
+
 # first placement
 global_placement -density $place_density
 
