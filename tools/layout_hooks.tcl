@@ -41,3 +41,12 @@ proc try_end {keep} {
         end_trial -undo
     }
 }
+
+# The reader's note that several entries of a SPEF file fall on one net and are summed; returns
+# that net's name, or "" for any other line.
+proc summed_extraction_net {line} {
+    if {[regexp {^\[WARNING STA-3280\] .*: several entries for (\S+) are summed\.$} $line -> net]} {
+        return $net
+    }
+    return ""
+}
