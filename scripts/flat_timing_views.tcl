@@ -1,5 +1,6 @@
 # Flat tile at one corner: each level's final netlist and extraction, the partitions by instance
-# Reads TOP_OUT, BANK_OUT and CORNER (slow or fast) from the environment.
+# Reads TOP_OUT, BANK_OUT and CORNER (slow or fast) from the environment, and BANK_PARASITICS,
+# a folder that stands in for the partition's extractions, if it is set.
 
 proc fail_now {what} {
     puts "FAIL  $what"
@@ -26,7 +27,11 @@ set bank_instances {u_bank0 u_bank1 u_bank2 u_bank3}
 set top_netlist $::env(TOP_OUT)/layout/final.v
 set bank_netlist $::env(BANK_OUT)/layout/final.v
 set top_spef $::env(TOP_OUT)/parasitics/$extraction.spef
-set bank_spef $::env(BANK_OUT)/parasitics/$extraction.spef
+set bank_parasitics $::env(BANK_OUT)/parasitics
+if {[info exists ::env(BANK_PARASITICS)] && $::env(BANK_PARASITICS) ne ""} {
+    set bank_parasitics $::env(BANK_PARASITICS)
+}
+set bank_spef $bank_parasitics/$extraction.spef
 foreach file [list $top_netlist $bank_netlist $top_spef $bank_spef] {
     if {![file readable $file]} {
         fail_now "cannot read $file"
@@ -48,11 +53,76 @@ foreach name $bank_instances {
     }
 }
 
-# parasitics
-read_spef $top_spef
-foreach name $bank_instances {
-    read_spef -path $name $bank_spef
+# A load left off its resistor tree, or a coupling to no node, is taken without a word, so each
+# file is checked whole before it is read.
+if {[catch {exec python3 $project/scripts/spef_joined.py $top_spef $bank_spef} joined]} {
+    puts [regsub {\n?child process exited abnormally$} $joined ""]
+    fail_now "the extractions are not whole"
 }
+puts $joined
+
+# Partition pins that the top ties to one net. The partition's extraction has an entry for each
+# pin's own net, and the reader sums them into the flat net, each tree hung from its own pin.
+proc tied_pins {instance} {
+    set nets [dict create]
+    foreach pin [get_pins $instance/*] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] == 1} {
+            dict lappend nets [get_full_name $net] [get_name $pin]
+        }
+    }
+    dict filter $nets script {net pins} {expr {[llength $pins] > 1}}
+}
+
+# Reads one extraction with the reader's messages held back. Apart from its notes, every line
+# it prints fails the check, except a sum of entries on a net that ties pins of the instance.
+if {[info commands summed_extraction_net] eq ""} {
+    fail_now "the layout hooks are not loaded, so the reader's messages cannot be sorted"
+}
+set unplaced {}
+proc read_extraction {file {instance ""}} {
+    global unplaced
+    set options {}
+    set tied {}
+    if {$instance ne ""} {
+        set options [list -path $instance]
+        set tied [tied_pins $instance]
+    }
+    set messages ""
+    set failed [catch {with_output_to_variable messages {read_spef {*}$options $file}} error]
+    puts -nonewline $messages
+    set summed {}
+    foreach line [split $messages \n] {
+        if {$line eq "" || [string match {\[INFO *} $line]} {
+            continue
+        }
+        set net [summed_extraction_net $line]
+        if {$net ne "" && [dict exists $tied $net]} {
+            lappend summed "$net ([join [dict get $tied $net] { and }])"
+        } else {
+            lappend unplaced $line
+        }
+    }
+    if {$failed} {
+        lappend unplaced "$file: $error"
+    }
+    if {[llength $summed]} {
+        puts "note  $instance: [llength $summed] nets tie partition pins together, with each pin's entry summed: [join $summed {, }]"
+    }
+}
+
+# parasitics
+read_extraction $top_spef
+foreach name $bank_instances {
+    read_extraction $bank_spef $name
+}
+if {[llength $unplaced]} {
+    foreach line $unplaced {
+        puts "        $line"
+    }
+    fail_now "[llength $unplaced] lines of the extractions were not placed as written"
+}
+puts "pass  every line of the extractions was placed"
 puts "flat views: $top_netlist and $bank_netlist, $extraction extraction, [llength [get_cells -hierarchical *]] cells"
 
 # Nets that drive loads without parasitics would be timed as ideal wires.
@@ -61,10 +131,13 @@ proc check_annotation {} {
     if {![regexp {Found (\d+) unannotated drivers} $text -> missing]} {
         fail_now "the parasitic annotation report could not be read"
     }
-    if {$missing > 0} {
-        fail_now "$missing drivers have no extracted parasitics"
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
+        fail_now "the parasitic annotation report could not be read"
     }
-    puts "pass  every driver has extracted parasitics"
+    if {$missing > 0 || $partly > 0} {
+        fail_now "$missing drivers have no extracted parasitics and $partly have them in part"
+    }
+    puts "pass  every driver has extracted parasitics, in full"
 }
 
 # Reads one mode's constraints as sign-off does, with the tree built and clocks propagated.

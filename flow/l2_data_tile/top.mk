@@ -81,10 +81,14 @@ flat_check = TOP_OUT=$(TOP_OUT) BANK_OUT=$(BANK_OUT) $(call layout_check,$(1))
 
 tile_checks: flat_timing clock_skew channel_width partition_utilization scan_enable_delay
 
+# The partition's extractions may be taken from another folder than its sign-off run.
+BANK_PARASITICS ?= $(BANK_OUT)/parasitics
+
 flat_timing: SHELL := /bin/bash
 flat_timing:
 	@failed=0; for mode in full safe shift; do for corner in slow fast; do \
-	( MODE=$$mode CORNER=$$corner $(call flat_check,scripts/flat_timing.tcl) ) || failed=1; done; done; exit $$failed
+	( MODE=$$mode CORNER=$$corner BANK_PARASITICS=$(BANK_PARASITICS) $(call flat_check,scripts/flat_timing.tcl) ) \
+	|| failed=1; done; done; exit $$failed
 
 clock_skew: SHELL := /bin/bash
 clock_skew:
@@ -108,10 +112,19 @@ must_fail = if $(1) > $(TOP_BUILD)/cases/$(2).log 2>&1; then cat $(TOP_BUILD)/ca
 	echo "$(2) passed a bad input"; exit 1; else grep FAIL $(TOP_BUILD)/cases/$(2).log; \
 	echo "$(2) failed on its case, as it must"; fi
 
+# Partition extractions that the flat timing must refuse: an entry for a net that the netlist
+# lacks, an entry written twice, a load cut from its driver and a coupling to no node.
+FLAT_SPEF_CASES := unplaced_entry doubled_entry cut_resistor stray_coupling
 flat_timing_case: SHELL := /bin/bash
 flat_timing_case:
 	@mkdir -p $(TOP_BUILD)/cases
 	@$(call must_fail,MODE=full CORNER=slow CASE=tests/cases/flat_timing/loaded_bank_input.tcl $(MAKE) --no-print-directory -s flat_timing_one,flat_timing)
+	@for case in $(FLAT_SPEF_CASES); do mkdir -p $(TOP_BUILD)/cases/$$case; \
+	awk -f tests/cases/flat_timing/$$case.awk $(BANK_PARASITICS)/slow_1p08V_125C.spef \
+	> $(TOP_BUILD)/cases/$$case/slow_1p08V_125C.spef || exit 1; \
+	$(call must_fail,MODE=full CORNER=slow $(MAKE) --no-print-directory -s flat_timing_one BANK_PARASITICS=$(TOP_BUILD)/cases/$$case,flat_timing_$$case) \
+	|| exit 1; grep -q -e 'not placed as written' -e 'extractions are not whole' $(TOP_BUILD)/cases/flat_timing_$$case.log \
+	|| { echo "flat_timing_$$case failed for another reason than its extraction"; exit 1; }; done
 
 clock_skew_case: SHELL := /bin/bash
 clock_skew_case:
@@ -139,7 +152,7 @@ partition_utilization_case:
 .PHONY: flat_timing_one clock_skew_one
 flat_timing_one: SHELL := /bin/bash
 flat_timing_one:
-	@$(call flat_check,scripts/flat_timing.tcl)
+	@BANK_PARASITICS=$(BANK_PARASITICS) $(call flat_check,scripts/flat_timing.tcl)
 clock_skew_one: SHELL := /bin/bash
 clock_skew_one:
 	@$(call flat_check,scripts/clock_skew.tcl)
