@@ -40,4 +40,21 @@ router markers after routing       2,133        2,133
 Figures are the flow's own (global-route and final timing logs). The timing
 at placement, before the tree, read -0.439 ns on a ``core_rst_n`` recovery
 path through the reset tree, which the repair after the tree closes as in
-the runs before. Sign-off's figures for run 13 are in the table of runs.
+the runs before.
+
+Sign-off's whole run of run 13 (``signoff run signoff/l2_data_tile.toml -j 8
+--record`` on commit ``1ca2465``, with the locked limits beside the project)
+passed, after the partition's whole run on the same commit::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        72 of 72 items passed, 189 s
+    PASS  ir           2 of 2 items passed, 400 s
+    PASS  drc          3 of 3 items passed, 2602 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    figures: ... die_area_um2=1.8439e+07 ... power_mw=123.27 period_ns=8.696 setup_slack_ns=0.25984 hold_slack_ns=0.10724
+    SIGNOFF PASS l2_data_tile: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its setup is +0.260 ns (full, slow), hold +0.107 ns (fast), IR drop 1.29%
+(15.4 mV) and DRC 0. ``runs/signoff.csv`` holds the figures of this run and of
+the partition's run before it.
