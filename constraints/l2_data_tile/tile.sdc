@@ -121,7 +121,10 @@ if {$mode eq "shift"} {
     set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]
     # Same reason as above.
     set_false_path -hold -from [get_ports scan_in*]
+}
+if {$mode eq "full"} {
     # Same reason as above, for the compactor outputs, which are held low outside test mode.
+    # Safe mode holds test_mode low, so there they are constant and need no exception.
     set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]
     # Same reason as above.
     set_false_path -hold -to [get_ports scan_out*]
@@ -144,40 +147,45 @@ if {$mode eq "full"} {
     set_false_path -hold -from [get_ports test_mode]
 }
 
-# ring FIFO pointers
-# The Gray-coded pointers of both FIFOs cross between the ring side and the core through
-# two-flop synchronizers. The bound keeps the bits of one pointer within a core period of
-# each other, and hold has no meaning between the two clocks.
-set pointer_syncs [get_pins {u_request_fifo.g_*_pointer_sync*.u_sync.first*/D
-    u_response_fifo.g_*_pointer_sync*.u_sync.first*/D}]
-set_max_delay 8.0 -ignore_clock_latency -to $pointer_syncs
-# Same reason as above.
-set_false_path -hold -to $pointer_syncs
+# ring side crossings
+# In shift mode the ring side and the core both run on shift_clk, so these paths are one
+# clock there and are timed as they stand. The exceptions below hold in full and safe.
+if {$mode ne "shift"} {
+    # ring FIFO pointers
+    # The Gray-coded pointers of both FIFOs cross between the ring side and the core through
+    # two-flop synchronizers. The bound keeps the bits of one pointer within a core period of
+    # each other, and hold has no meaning between the two clocks.
+    set pointer_syncs [get_pins {u_request_fifo.g_*_pointer_sync*.u_sync.first*/D
+        u_response_fifo.g_*_pointer_sync*.u_sync.first*/D}]
+    set_max_delay 8.0 -ignore_clock_latency -to $pointer_syncs
+    # Same reason as above.
+    set_false_path -hold -to $pointer_syncs
 
-# ring FIFO storage
-# An entry is read only after its write pointer has passed the synchronizers, two cycles of
-# the reading clock after the write, so the read paths get the same bound and no hold check.
-# The request entries are named by the core registers that read them, since in shift mode
-# the last entry on chain 63 also reaches scan_out, which keeps its port budget.
-set core_clock [get_clocks ${core_master}_core]
-set ring_side_clock [get_clocks [expr {$mode eq "shift" ? "shift_clk" : "ring_clk"}]]
-set request_entries [get_cells u_request_fifo.memory*]
-set core_registers [all_registers -clock $core_clock]
-set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_registers
-# Same reason as above.
-set_false_path -hold -from $request_entries -to $core_registers
-set response_entries [get_cells u_response_fifo.memory*]
-# Same reason as above, for the response FIFO, which the ring side reads.
-set_max_delay 8.0 -ignore_clock_latency -from $response_entries -to $ring_side_clock
-# Same reason as above.
-set_false_path -hold -from $response_entries -to $ring_side_clock
+    # ring FIFO storage
+    # An entry is read only after its write pointer has passed the synchronizers, two cycles of
+    # the reading clock after the write, so the read paths get the same bound and no hold check.
+    # The request entries are named by the core registers that read them, so that other paths
+    # from the entries keep their own constraints.
+    set core_clock [get_clocks ${core_master}_core]
+    set ring_side_clock [get_clocks ring_clk]
+    set request_entries [get_cells u_request_fifo.memory*]
+    set core_registers [all_registers -clock $core_clock]
+    set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_registers
+    # Same reason as above.
+    set_false_path -hold -from $request_entries -to $core_registers
+    set response_entries [get_cells u_response_fifo.memory*]
+    # Same reason as above, for the response FIFO, which the ring side reads.
+    set_max_delay 8.0 -ignore_clock_latency -from $response_entries -to $ring_side_clock
+    # Same reason as above.
+    set_false_path -hold -from $response_entries -to $ring_side_clock
 
-# core ready
-# The core's ready flag reaches the ring side through a two-flop synchronizer.
-set ready_sync [get_pins u_core_ready_sync.first*/D]
-set_max_delay 8.0 -ignore_clock_latency -to $ready_sync
-# Same reason as above.
-set_false_path -hold -to $ready_sync
+    # core ready
+    # The core's ready flag reaches the ring side through a two-flop synchronizer.
+    set ready_sync [get_pins u_core_ready_sync.first*/D]
+    set_max_delay 8.0 -ignore_clock_latency -to $ready_sync
+    # Same reason as above.
+    set_false_path -hold -to $ready_sync
+}
 
 # rate select
 # RATE is held on the ring side and reaches each rate mux leg through a two-flop
