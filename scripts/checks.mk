@@ -77,7 +77,7 @@ SIGNOFF_STEPS := \
 	"scan capture|$(MAKE) --no-print-directory SCAN_STAGE=final scan_capture scan_capture_case" \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
-	"hand-off views|$(MAKE) --no-print-directory handoff"
+	"hand-off views|$(MAKE) --no-print-directory handoff handoff_check handoff_check_case"
 
 .PHONY: signoff
 signoff: SHELL := /bin/bash
@@ -93,20 +93,6 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
-
-# Hand-off views, collected from the latest build of each level.
-HANDOFF := build/handoff
-.PHONY: handoff
-handoff:
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/constraints
-	cp build/l2_data_tile/final/l2_data_tile.gds build/l2_data_tile/final/l2_data_tile.v \
-		build/l2_data_tile/final/l2_data_tile.spef build/l2_data_tile/pin_order.csv $(HANDOFF)/
-	cp build/l2_bank/views/l2_bank.lef build/l2_bank/views/l2_bank_slow.lib \
-		build/l2_bank/views/l2_bank_typ.lib build/l2_bank/views/l2_bank_fast.lib $(HANDOFF)/
-	cp build/l2_bank/final/l2_bank.gds build/l2_bank/final/l2_bank.v build/l2_bank/final/l2_bank.spef $(HANDOFF)/
-	cp -r constraints/l2_bank constraints/l2_data_tile $(HANDOFF)/constraints/
-	@cd $(HANDOFF) && sha256sum $$(find . -type f | sort) > SHA256SUMS
-	@echo "hand-off views in $(HANDOFF): $$(ls $(HANDOFF) | tr '\n' ' ')"
 
 # PLL starts and restarts at swept phases of ref_clk, on the RTL: from a rate mux forced to a stale
 # state with pll_clk held low and held high, and from random starts of the tile for three seeds.
