@@ -9,6 +9,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/scan.mk
 include scripts/handoff.mk
+include scripts/exceptions.mk
 
 MACROS_l2_bank := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 RTL_l2_bank ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/bank/*.sv))
