@@ -41,6 +41,7 @@ CI_STEPS := \
 	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
+	"timing exceptions|$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case" \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case"
 
 .PHONY: ci
@@ -77,6 +78,7 @@ SIGNOFF_STEPS := \
 	"scan capture|$(MAKE) --no-print-directory SCAN_STAGE=final scan_capture scan_capture_case" \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
+	"timing exceptions|$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case" \
 	"hand-off views|$(MAKE) --no-print-directory handoff handoff_check handoff_check_case"
 
 .PHONY: signoff
