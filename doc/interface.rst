@@ -197,6 +197,27 @@ one after another on all selected banks together. At the end the banks are
 released, and ``bankN_req_ready`` rises again. BIST reads never raise
 ``bankN_rsp_valid``. Banks that are not selected serve requests throughout.
 
+Takeover and release are exact to the edge. Every selected bank lowers
+``bankN_req_ready`` at the same edge ``F``, and a request presented at ``F``
+is still accepted. Each bank is then taken at the latest of these edges:
+
+=================================================== ==========================
+event                                               bank taken no earlier than
+=================================================== ==========================
+``bankN_req_ready`` falls at ``F``                  ``F+1``
+the bank's last request is accepted at ``A``        ``A+2``
+the bank's last read is accepted at ``E0``          ``E6``
+=================================================== ==========================
+
+The response to a read accepted at ``E0`` is sampled at ``E5``, so a bank with
+reads in flight is taken at the edge after the controller has sampled the last
+of them. Let ``T`` be the edge at which the last selected bank is taken and
+``n`` the number of operations of an element. Every selected bank raises
+``bankN_req_ready`` again exactly at edge ``T + 4 + D``, where ``D`` is the sum
+of ``512*n + 7`` over elements 0 to ``LENGTH``. For example, a bank that
+accepts reads at ``F-3`` and ``F`` is taken at ``F+6``, and a program of one
+element with one operation releases it at ``F+529``.
+
 The contents of a row that BIST wrote are the raw background, so a mission
 read of it afterwards reports errors according to the syndrome of that
 background.
@@ -447,13 +468,39 @@ port                     dir   width description
 ``chain_out``            out   14    scan chain outputs
 ======================== ===== ===== ===========================================================
 
-``bist_*`` inputs and outputs are registered at the partition boundary. When
-``rst_n`` falls, ``req_ready`` falls at the next edge, accepted requests
+When ``rst_n`` falls, ``req_ready`` falls at the next edge, accepted requests
 finish, and the partition then resets itself. ``req_ready`` rises at most
-4 cycles after ``rst_n`` rises. ``bist_owned`` rises only after ``req_ready``
-has been 0 for a cycle and every accepted read has been answered, and falls
-within 2 cycles after ``bist_request`` falls; ``req_ready`` rises in the cycle
-after.
+4 cycles after ``rst_n`` rises.
+
+BIST inputs of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``bist_request``, ``bist_clear`` and ``bist_start`` are registered at the
+boundary, and every ``bist_*`` output leaves a register. When an edge ``X``
+first samples ``bist_request`` at 1, ``req_ready`` falls at ``X+1``, and
+``bist_owned`` rises at the edge at which the bank is taken, by the table in
+"Running a program" with ``F = X+1``. When an edge ``Y`` first samples
+``bist_request`` at 0 after the bank was taken, ``bist_owned`` falls at
+``Y+1`` and ``req_ready`` rises at ``Y+2``.
+
+An element starts at the edge ``S`` that samples ``bist_start`` at 1. The same
+edge samples ``bist_element``, ``bist_down``, ``bist_background``,
+``bist_op_count`` and ``bist_ops``, and the element runs with those values to
+its end. These five inputs are ignored at every other edge, so they may change
+while an element runs without changing it. With ``n`` operations per row, the
+collar drives the macro pins at the ``512*n`` edges from ``S+2`` to
+``S+1+512*n``, one operation at each, and ``bist_done`` is 1 from edge
+``S+4+512*n`` to the next edge. ``bist_start`` must stay 0 until then.
+``bist_clear`` sampled at edge ``C`` clears the MISR, the fail log, the
+overflow flag and the fail flag at ``C+1``.
+
+The partition runs an element whether or not BIST owns the bank, and it does
+not hold off mission requests for it. A request accepted at any of the
+``512*n`` edges from ``S+1`` to ``S+512*n`` is lost: a write is not stored and
+a read gets no response. Requests accepted before or after that window are
+served as usual. An element also runs on to its end if ``bist_request`` falls
+during it. The sequencer starts elements only on banks that BIST owns, so no
+request is lost in the tile.
 
 Port timing
 -----------

@@ -187,6 +187,22 @@ package l2_bank_model_pkg;
       end
     endfunction
 
+    static function int element_cycles(logic [12:0] setting);
+      return ROWS * (int'(setting[4:3]) + 1);
+    endfunction
+
+    // Edge at which BIST takes the bank: the latest of the edge after req_ready fell, the second edge after
+    // the last accepted request and the edge after the last read's response
+    static function int take_edge(int ready_fall_edge, int last_accept_edge, int last_read_edge);
+      int taken;
+      taken = ready_fall_edge + TAKE_AFTER_READY_FALL;
+      if (last_accept_edge + TAKE_AFTER_ACCEPT > taken)
+        taken = last_accept_edge + TAKE_AFTER_ACCEPT;
+      if (last_read_edge + TAKE_AFTER_READ > taken)
+        taken = last_read_edge + TAKE_AFTER_READ;
+      return taken;
+    endfunction
+
     function logic [5:0] status_bits(bit owned);
       return {3'(log_count), overflow, fail, owned};
     endfunction

@@ -116,6 +116,15 @@ package l2_tile_model_pkg;
       return cycles;
     endfunction
 
+    // Cycles from the edge at which the last selected bank is taken to the edge at which req_ready rises
+    function int release_cycles();
+      int cycles;
+      cycles = RELEASE_CYCLES;
+      for (int e = 0; e <= int'(bist_length); e++)
+        cycles += l2_bank_model::element_cycles(element[e]) + ELEMENT_GAP_CYCLES;
+      return cycles;
+    endfunction
+
     // Ring packets
     static function bit takes_packet(logic [7:0] header);
       return header[7:4] == NODE_ADDRESS && (header[3:2] == KIND_READ || header[3:2] == KIND_WRITE);

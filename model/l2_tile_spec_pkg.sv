@@ -19,6 +19,16 @@ package l2_tile_spec_pkg;
   localparam int CORE_READY_CYCLES = 32;
   localparam int CORE_READY_FALL_CYCLES = 8;
 
+  // BIST takeover and program length, in l2_clk cycles
+  localparam int TAKE_AFTER_READY_FALL = 1;
+  localparam int TAKE_AFTER_ACCEPT = 2;
+  localparam int TAKE_AFTER_READ = READ_LATENCY + 2;
+  localparam int ELEMENT_GAP_CYCLES = 7;
+  localparam int RELEASE_CYCLES = 4;
+
+  // Partition collar: bist_done, in cycles after the element's last operation
+  localparam int ELEMENT_DONE_CYCLES = 4;
+
   // Ring, in ring_clk cycles
   localparam logic [3:0] NODE_ADDRESS = 4'h2;
   localparam int RING_FORWARD_CYCLES = 2;

@@ -24,6 +24,13 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# The partition at its own ports, for what the tile never drives: takeover timed to the edge, element
+# settings that change after their start edge, and requests that meet an element run without ownership.
+[[extra_bench]]
+top = "tb_l2_bank"
+files = ["model/l2_tile_spec_pkg.sv", "model/l2_ecc_pkg.sv", "model/l2_bank_model_pkg.sv", "tb/tb_l2_bank.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # partition budgets
 # Bank ports: the tile's 40% of the period less its port buffer, the channel and the clock pin
 # window (0.3 ns). Service ports: half the period, for the repeated wires from the top logic.

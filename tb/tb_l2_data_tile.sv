@@ -425,6 +425,13 @@ module tb_l2_data_tile;
   int ready_earliest [BANKS];
   bit ready_fallen [BANKS];
   bit bist_pending [BANKS];
+  int last_accept_edge [BANKS];
+  int last_read_edge [BANKS];
+  int ready_fall_edge [BANKS];
+  int taken_edge [BANKS];
+  int release_cycles;
+  int releases_checked;
+  int pace [BANKS];
   bit reset_lockstep;
   bit reset_after_shift;
   int reset_event_edge;
@@ -492,7 +499,9 @@ module tb_l2_data_tile;
       entry.known = model.mission_read(b, int'(req_row[b]), entry.response);
       entry.late_reported = 1'b0;
       expected[b].push_back(entry);
+      last_read_edge[b] = l2_edge;
     end
+    last_accept_edge[b] = l2_edge;
     accepts[b]++;
     last_row[b] = int'(req_row[b]);
     if (accepts[b] % 256 == 0)
@@ -584,6 +593,8 @@ module tb_l2_data_tile;
         if (!ready_fallen[b]) begin
           if (!ready) begin
             ready_fallen[b] = 1'b1;
+            ready_fall_edge[b] = l2_edge - 1;
+            taken_edge[b] = l2_bank_model::take_edge(l2_edge - 1, last_accept_edge[b], last_read_edge[b]);
             if (bist_pending[b]) begin
               model.run_bank_program(b);
               bist_pending[b] = 1'b0;
@@ -596,6 +607,7 @@ module tb_l2_data_tile;
           if (l2_edge < ready_earliest[b])
             fail($sformatf("bank %0d: req_ready rose %0d cycles before the program could end", b,
                            ready_earliest[b] - l2_edge));
+          check_release(b);
           ready_mode[b] = READY_HIGH;
         end
       default: ;
@@ -656,7 +668,7 @@ module tb_l2_data_tile;
         present_idle(b);
       else if (directed[b].size() > 0)
         present(b, directed[b].pop_front());
-      else if (random_traffic[b] && $urandom_range(99) < density)
+      else if (random_traffic[b] && (pace[b] > 0 ? l2_edge % pace[b] == 0 : $urandom_range(99) < density))
         present(b, random_request(b));
       else
         present_idle(b);
@@ -1342,17 +1354,40 @@ module tb_l2_data_tile;
     bist_program(elements);
   endtask
 
+  // The program starts once the last selected bank is taken and has a fixed length from there
+  function automatic void check_release(int b);
+    int taken;
+    taken = -1;
+    for (int s = 0; s < BANKS; s++) begin
+      if (bist_selected[s]) begin
+        if (taken_edge[s] < 0)
+          return;
+        if (ready_fall_edge[s] != ready_fall_edge[b])
+          fail($sformatf("bank %0d: req_ready fell at edge %0d for BIST, bank %0d at edge %0d", b,
+                         ready_fall_edge[b], s, ready_fall_edge[s]));
+        if (taken_edge[s] > taken)
+          taken = taken_edge[s];
+      end
+    end
+    if (l2_edge - 1 != taken + release_cycles)
+      fail($sformatf("bank %0d: req_ready rose %0d cycles after the last selected bank was taken, expected %0d", b,
+                     l2_edge - 1 - taken, release_cycles));
+    releases_checked++;
+  endfunction
+
   // The model runs a started program on each bank once that bank is taken
   task automatic bist_start(logic [3:0] banks);
     logic [31:0] status;
     int cycles;
     cycles = model.program_cycles();
+    release_cycles = model.release_cycles();
     bist_active = 1'b1;
     bist_selected = banks;
     for (int b = 0; b < BANKS; b++) begin
       if (banks[b]) begin
         ready_mode[b] = READY_BIST;
         ready_fallen[b] = 1'b0;
+        taken_edge[b] = -1;
         ready_deadline[b] = l2_edge + 1_000_000;
         ready_earliest[b] = l2_edge + cycles;
         bist_pending[b] = 1'b0;
@@ -1767,6 +1802,21 @@ module tb_l2_data_tile;
     bist_program('{march_element(1'b0, BACKGROUND_SOLID, '{OP_W1}),
                    march_element(1'b1, BACKGROUND_SOLID, '{OP_R1})});
     bist_run(4'b1111);
+    wait_l2(100);
+
+    // each bank alone, taken from reads in flight
+    // With a read in every third cycle, rsp_valid is low in one of the two cycles after req_ready falls,
+    // wherever the fall lands, while the last read holds the takeover off until four cycles after the fall or
+    // later. A takeover that waited for rsp_valid alone would come early here.
+    bist_program('{march_element(1'b1, BACKGROUND_SOLID, '{OP_W0})});
+    for (int b = 0; b < BANKS; b++) begin
+      traffic(1'b1, 100, 0);
+      pace = '{default: 3};
+      wait_l2(20);
+      bist_run(4'(1 << b));
+    end
+    pace = '{default: 0};
+    traffic(1'b1, 100, 30);
     wait_l2(100);
     quiesce();
   endtask
@@ -2964,6 +3014,7 @@ module tb_l2_data_tile;
     $display("FIGURE l2_clk_min_phase_ns %.3f", min_phase);
     $display("req_ready fell at most %0d and rose at most %0d l2_clk edges after core_rst_n", ready_fall_max,
              ready_rise_max);
+    $display("%0d bank releases after BIST checked to the edge", releases_checked);
     $display("%0d reads answered (%0d corrected, %0d uncorrectable), %0d ring packets, %0d errors", reads_answered,
              flagged_corrected, flagged_uncorrectable, ring_packets, errors);
     if (errors == 0) begin
