@@ -18,7 +18,7 @@ the bank port order along the notch edges is written for these two.
 ================ ========================================= =====================
 level            outline                                   placed as
 ================ ========================================= =====================
-``l2_bank``      2,010.00 x 937.44 um, ports on east edge   ``u_bank0`` and ``u_bank1`` R0, ``u_bank2`` and ``u_bank3`` MXR90
+``l2_bank``      2,010.00 x 990.36 um, ports on east edge   ``u_bank0`` and ``u_bank1`` R0, ``u_bank2`` and ``u_bank3`` MXR90
 ``l2_data_tile`` L, 4,294.08 um bounding square             one instance
 ================ ========================================= =====================
 
@@ -33,9 +33,83 @@ corner. Ring ports are on the west edge, and clocks, resets, test and scan
 ports on the south edge.
 
 The exact order, with each pin's edge, layer and position, is generated with
-the floorplan as ``build/l2_data_tile/pin_order.csv`` and is part of the
-hand-off (``make handoff``). The controller's pins should be placed in the same
-order along its own edges.
+the floorplan as ``pin_order.csv`` and is part of the hand-off. The tables
+below are generated from it by ``make handoff`` (``pin_order.rst`` of the set)
+and copied here from the set of the release.
+
+Bank port order
+~~~~~~~~~~~~~~~
+
+Positions count outward from the notch corner, as in ``pin_order.csv``, and the
+distances are from the corner to each pin's centre. The controller takes the
+same order along its facing edges: its west edge from its southwest corner
+northward against the vertical notch edge, and its south edge from that corner
+eastward against the horizontal one.
+
+Vertical notch edge
+^^^^^^^^^^^^^^^^^^^
+
+1067 pins on Metal3, facing the controller's west edge and numbered northward from the corner.
+
+========= ======== ======== ==== ========================================================================
+positions from um  to um    pins ports in order
+========= ======== ======== ==== ========================================================================
+0         1.05     1.05     1    ``l2_clk``
+1-128     206.64   393.12   128  ``bank1_req_data[192:255]`` and ``bank1_rsp_data[192:255]``, alternating
+129-256   394.38   581.28   128  ``bank1_req_data[128:191]`` and ``bank1_rsp_data[128:191]``, alternating
+257       582.54   582.54   1    ``bank1_req_valid``
+258       584.22   584.22   1    ``bank1_req_ready``
+259       585.48   585.48   1    ``bank1_req_write``
+260-268   587.16   598.92   9    ``bank1_req_row[0:8]``
+269       600.18   600.18   1    ``bank1_rsp_valid``
+270-273   601.86   606.06   4    ``bank1_rsp_corrected[0:3]``
+274-277   607.74   611.94   4    ``bank1_rsp_uncorrectable[0:3]``
+278-405   613.62   800.10   128  ``bank1_req_data[64:127]`` and ``bank1_rsp_data[64:127]``, alternating
+406-533   801.78   988.26   128  ``bank1_req_data[0:63]`` and ``bank1_rsp_data[0:63]``, alternating
+534-661   1,217.00 1,403.48 128  ``bank0_req_data[192:255]`` and ``bank0_rsp_data[192:255]``, alternating
+662-789   1,404.74 1,591.64 128  ``bank0_req_data[128:191]`` and ``bank0_rsp_data[128:191]``, alternating
+790       1,592.90 1,592.90 1    ``bank0_req_valid``
+791       1,594.58 1,594.58 1    ``bank0_req_ready``
+792       1,595.84 1,595.84 1    ``bank0_req_write``
+793-801   1,597.52 1,609.28 9    ``bank0_req_row[0:8]``
+802       1,610.54 1,610.54 1    ``bank0_rsp_valid``
+803-806   1,612.22 1,616.42 4    ``bank0_rsp_corrected[0:3]``
+807-810   1,618.10 1,622.30 4    ``bank0_rsp_uncorrectable[0:3]``
+811-938   1,623.98 1,810.46 128  ``bank0_req_data[64:127]`` and ``bank0_rsp_data[64:127]``, alternating
+939-1066  1,812.14 1,998.62 128  ``bank0_req_data[0:63]`` and ``bank0_rsp_data[0:63]``, alternating
+========= ======== ======== ==== ========================================================================
+
+Horizontal notch edge
+^^^^^^^^^^^^^^^^^^^^^
+
+1066 pins on Metal2, facing the controller's south edge and numbered eastward from the corner.
+
+========= ======== ======== ==== ========================================================================
+positions from um  to um    pins ports in order
+========= ======== ======== ==== ========================================================================
+0-127     206.64   393.12   128  ``bank2_req_data[192:255]`` and ``bank2_rsp_data[192:255]``, alternating
+128-255   394.38   581.28   128  ``bank2_req_data[128:191]`` and ``bank2_rsp_data[128:191]``, alternating
+256       582.54   582.54   1    ``bank2_req_valid``
+257       584.22   584.22   1    ``bank2_req_ready``
+258       585.48   585.48   1    ``bank2_req_write``
+259-267   587.16   598.92   9    ``bank2_req_row[0:8]``
+268       600.18   600.18   1    ``bank2_rsp_valid``
+269-272   601.86   606.06   4    ``bank2_rsp_corrected[0:3]``
+273-276   607.74   611.94   4    ``bank2_rsp_uncorrectable[0:3]``
+277-404   613.62   800.10   128  ``bank2_req_data[64:127]`` and ``bank2_rsp_data[64:127]``, alternating
+405-532   801.78   988.26   128  ``bank2_req_data[0:63]`` and ``bank2_rsp_data[0:63]``, alternating
+533-660   1,217.00 1,403.48 128  ``bank3_req_data[192:255]`` and ``bank3_rsp_data[192:255]``, alternating
+661-788   1,404.74 1,591.64 128  ``bank3_req_data[128:191]`` and ``bank3_rsp_data[128:191]``, alternating
+789       1,592.90 1,592.90 1    ``bank3_req_valid``
+790       1,594.58 1,594.58 1    ``bank3_req_ready``
+791       1,595.84 1,595.84 1    ``bank3_req_write``
+792-800   1,597.52 1,609.28 9    ``bank3_req_row[0:8]``
+801       1,610.54 1,610.54 1    ``bank3_rsp_valid``
+802-805   1,612.22 1,616.42 4    ``bank3_rsp_corrected[0:3]``
+806-809   1,618.10 1,622.30 4    ``bank3_rsp_uncorrectable[0:3]``
+810-937   1,623.98 1,810.46 128  ``bank3_req_data[64:127]`` and ``bank3_rsp_data[64:127]``, alternating
+938-1065  1,812.14 1,998.62 128  ``bank3_req_data[0:63]`` and ``bank3_rsp_data[0:63]``, alternating
+========= ======== ======== ==== ========================================================================
 
 Clocks
 ------
@@ -60,37 +134,164 @@ The tile's grid reaches TopMetal2, which carries power only. The chip's grid
 should connect to the TopMetal2 straps of ``VDD`` and ``VSS``. The static drop
 budget of 3% per rail is shared: 1.5% inside each partition and 1.5% in the
 top, measured from the TopMetal2 straps. The partitions' SRAM array supply
-(``VDDARRAY``) is joined to ``VDD`` inside the partition.
+(``VDDARRAY``) is joined to ``VDD`` inside the partition. Sign-off measured 0.045% inside the
+partition and 1.29% (15.4 mV) at the tile, with the tile's power taken from
+the partition's timing view (123 mW at the tile, 29.1 mW in one partition).
 
-Resets and modes
-----------------
+Resets
+------
 
 ``core_rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be
 held for at least 640 ns (16 ``ring_clk`` periods). A core reset drains
 accepted reads before it resets the banks, so the controller sees every
-accepted read answered. ``test_mode`` must be static in mission use and
-changed only with the clocks stopped.
+accepted read answered. Each reset is released into every clock domain
+through a two-flop synchronizer, so the controller may release them at any
+time against the clocks.
+
+Modes and test access
+---------------------
+
+The tile is timed in three modes. ``full`` is mission use at ``pll_clk``
+(115 MHz), ``safe`` is mission use at ``ref_clk`` (50 MHz) after a switch of
+``RATE`` or a stop of the PLL, and ``shift`` is scan shifting at ``shift_clk``
+(25 MHz). The at-speed capture burst of scan test runs at ``pll_clk`` and is
+timed in ``full``, where ``test_mode`` is left free.
+
+``test_mode`` must be static in mission use and changed only with the clocks
+stopped. With ``test_mode`` 1 the chains shift on ``shift_clk`` while
+``scan_en`` is 1, through the 8 channels ``scan_in[7:0]`` and
+``scan_out[7:0]``, and the capture burst follows the fall of ``scan_en`` as
+``CAPTURE`` sets it. ``CAPTURE`` and ``RATE`` are written through the ring
+before ``test_mode`` rises, and refuse writes in test mode. The tester must
+wait at least the settle count after ``scan_en`` falls, which the plan derives
+from the ``scan_en`` tree. ``scan_out`` is held low outside test mode. The
+memory BIST is reached through the ring registers in mission use and needs no
+test port. Both are specified in *L2 data-array tile: interface*.
+
+Late changes
+------------
+
+The layout is frozen with the release. A late change is made as an ECO on the
+routed database of the release, not by rerunning the flow: the frozen RTL and
+scripts stay as they are, so that ``make`` still rebuilds the released
+database, and the change is a scripted stage on that database (placement of
+the new or resized cells, incremental global route, detailed route of the
+touched nets only, fill), with any RTL or test change as a patch that make
+applies to a copy. The changed tile gets a sign-off configuration of its own
+with the same limits and a ``[frozen]`` table that holds every other cell and
+wire as released, and the set is written again by ``make handoff``. The tile
+has no spare cells, so a change that needs logic needs placement room in the
+southwest quarter, where the top logic sits. No ECO has been made to this
+release.
 
 Hand-off views
 --------------
 
-``make handoff`` collects, from the latest build, into ``build/handoff/``
-with a ``SHA256SUMS`` file:
+``make handoff`` collects the latest build of both levels into
+``build/handoff/`` and writes the tile's own abstract, timing models and
+written-back constraints beside it. ``MANIFEST.rst`` in that folder names the
+commit the set was collected at, says whether the tree had uncommitted
+changes, and shows for each flow stage whether the inputs it recorded still
+match the tree. ``SHA256SUMS`` holds the sum of every other file.
 
-================================ ==============================================
-file                             content
-================================ ==============================================
-``l2_data_tile.gds``             the tile, with the partitions' and kit's layouts merged
-``l2_data_tile.v``               the tile's final netlist (partitions as instances)
-``l2_data_tile.spef``            the tile's parasitics, from the flow's extraction
-``pin_order.csv``                the tile's pin order: edge, position, layer, coordinates
-``l2_bank.lef``                  the partition abstract
-``l2_bank_<corner>.lib``         the partition timing model for ``slow``, ``typ`` and ``fast``
-``l2_bank.gds``                  the partition layout
-``l2_bank.v``                    the partition's final netlist
-``l2_bank.spef``                 the partition's parasitics, from the flow's extraction
-``constraints/``                 the three-mode constraints of both levels
-================================ ==============================================
+=================================== ===================================================================
+file                                content
+=================================== ===================================================================
+``l2_data_tile.gds``                the tile, with the kit's cells, the SRAMs and the partitions merged
+``l2_data_tile.v``                  the tile's final netlist, partitions as instances of ``l2_bank``
+``l2_data_tile_<rc>.spef``          the tile's extraction at ``max``, ``nom`` and ``min`` RC
+``l2_data_tile.lef``                the tile's abstract, blocked over the L only
+``l2_data_tile_<corner>.lib``       the tile's timing model in ``full`` mode
+``l2_data_tile_safe_<corner>.lib``  the tile's timing model in ``safe`` mode
+``l2_data_tile_shift_<corner>.lib`` the tile's timing model in ``shift`` mode
+``l2_bank.lef``                     the partition's abstract
+``l2_bank_<corner>.lib``            the partition's timing model in ``full`` mode
+``l2_bank.gds``, ``l2_bank.v``      the partition's layout and final netlist
+``l2_bank_<rc>.spef``               the partition's extraction at ``max``, ``nom`` and ``min`` RC
+``pin_order.csv``                   every tile port with its edge, position, layer and centre
+``pin_order.rst``                   the bank ports' order along each notch edge, included under Pins
+``constraints/<level>/``            each mode as kept, with the reason of every exception
+``constraints/<level>/written/``    each mode at each corner, written back by the timer
+``runs/``                           the run records and their table
+=================================== ===================================================================
 
-The partition's timing models were each written in a session with only that
-corner loaded, from constraints without a driving cell on the clock port.
+The corners are ``slow``, ``typ`` and ``fast``. Each is timed with its own
+extraction: slow with max RC, typical with the flow's nominal extraction and
+fast with min RC. The max and min files are the nominal extraction with every
+capacitance scaled by 1.12 and 0.88, the figures that sign-off uses for the
+slow and fast corners.
+
+Abstracts
+~~~~~~~~~
+
+The tile's abstract has the 4,294.08 um bounding square as its size. Its
+outline is given on the ``OVERLAP`` layer, and every layer that the tile uses
+is blocked over the L only, so the northeast quarter is free for the
+controller. Pins on the notch edges touch the quarter's edge and never enter
+it.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model was written in a session with only its corner loaded, from the
+constraints without ``set_driving_cell``. A Liberty cell holds one set of case
+values, so the tile has a model for each mode. The partition's models are
+written in ``full`` mode only.
+
+The tile model cannot carry the forwarded clock as a clock. It has a
+combinational clock arc from the mode's core clock port (``pll_clk``,
+``ref_clk`` or ``shift_clk``) to ``l2_clk``, and the checks and arcs of the
+bank ports are related to that port clock. At the chip, ``l2_clk`` should be
+created as a generated clock on the tile's ``l2_clk`` pin, combinational from
+the port clock, and the bank port budgets set against it as the tile's
+constraints set them. The model's arcs hold no derate, so the chip's
+constraints must apply the same 5% early and late derates. With both, the
+model reproduces the tile's own arrivals within 5 ps but cannot give back the
+reconvergence credit of the trunk that the bank registers and ``l2_clk`` share,
+so it is pessimistic on every bank port:
+
+====== ========================== ==========================
+corner pessimism on bank ports    worst bank port, full mode
+====== ========================== ==========================
+slow   0.18 to 0.26 ns            output setup +0.016 ns (tile +0.271 ns)
+typ    0.11 to 0.16 ns            input hold +0.482 ns (tile +0.636 ns)
+fast   0.07 to 0.10 ns            input hold +0.287 ns (tile +0.388 ns)
+====== ========================== ==========================
+
+The model also leaves out exceptions given with ``-to`` or ``-through``. The
+crossing bound of 8 ns on ``scan_out`` and its missing hold check, and the
+bounds on ``core_rst_n``, ``ring_rst_n``, ``test_mode`` and ``scan_in``, which
+appear in the model as plain setup checks, must be restated at the chip. They
+stand in the written constraints. Flat timing with the netlists and
+extractions of both levels needs no model.
+
+Constraints
+~~~~~~~~~~~
+
+The files under ``written/`` are the mode files as the timer read them and
+wrote them back: no file is sourced, every figure is literal, and each port
+budget that counts from the registers' mean clock arrival names its reference
+register. They are written for each corner because the partition's earliest
+bank input counts from its mean clock arrival, which differs by corner. The
+tile's files differ between corners only in the reference register of the
+ring ports. The reasons of the exceptions are in the source files beside them.
+
+Read-back
+~~~~~~~~~
+
+``make handoff_check`` reads each view back and fails on any miss:
+
+* The sums match, and the partition views, abstract and extraction of the set
+  are the ones that the tile and the partition views were built from.
+* Both abstracts and every timing model load in the timer beside their level's
+  netlist and name the same ports, and the tile's notch quarter holds no
+  obstruction and no pin.
+* Each mode at each corner times the netlist of the set to the same worst
+  setup and hold slack with the written constraints as with the source ones,
+  within 1 ps.
+* Each tile model, alone in a wrapper with the written budgets on its bank
+  ports, is never more than 5 ps better than the tile's own timing.
+* The merged layouts hold every cell master that their netlists use.
+
+``make handoff_check_case`` shows each part failing once on a bad copy of one
+file of the set.
