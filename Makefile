@@ -164,7 +164,7 @@ $(VIEWS)/inputs.md5: $(VIEW_DB_$(VIEW_STAGE))
 views: $(VIEWS)/$(DESIGN).lef
 $(VIEWS)/$(DESIGN).lef: $(VIEWS)/inputs.md5
 	@echo "views of $(DESIGN) from the $(VIEW_STAGE) stage"
-	@mkdir -p $(VIEWS)/sdc
+	@mkdir -p $(VIEWS)/sdc $(VIEWS)/modes
 	@for file in $(SDC_ALL); do sed '/set_driving_cell/d' $$file > $(VIEWS)/sdc/$$(basename $$file); done
 	@start=$$(date +%s); for corner in $(VIEW_CORNERS); do \
 	STAGE_DIR=$(VIEWS) PREVIOUS=$(VIEW_DB_$(VIEW_STAGE)) VIEW=lib CORNER=$$corner SDC=$(VIEWS)/sdc/full.sdc \
