@@ -209,3 +209,75 @@ interface, which was settled there.
        through a kit OR gate.
      - ``make scan_capture`` (load, capture and unload on the final netlists)
        and its case, ``+test=capture``
+
+Closure of the signed-off layouts
+---------------------------------
+
+A reading of the constraints, flow, layouts and run records after both levels
+had passed sign-off raised the points below. Each was answered by a change, a
+test or a written analysis, as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 30 35
+
+   * - point
+     - question
+     - answer
+     - covered by
+   * - R1
+     - The tile's codec output gate (``scan_out & test_mode``) survives the
+       mutants, since no RTL run has chain data.
+     - The gate-level scan flush now drops ``test_mode`` with the chains
+       loaded and checks ``scan_out`` at 0, and it fails on the final netlist
+       with either stuck value of ``test_mode`` at one channel's gate. The
+       mutant still counts as a survivor in sign-off, which runs RTL only.
+     - ``make scan_flush scan_flush_cases``
+   * - R2
+     - The partition's ``pipeline_busy`` term survives, because the
+       interface leaves the BIST takeover edge open.
+     - The interface gives the exact edge, the model computes it and the
+       bench checks it at every release of the banks.
+     - ``+test=bist_takeover``, tile mutants 20 of 20 in control logic
+   * - R3
+     - Partition mutants in the stage-A read qualifier and the BIST element
+       registers survive, since the top never changes ``bist_*`` during an
+       element.
+     - The interface says when the partition samples its BIST inputs. A bench
+       at the partition's ports changes them during elements and runs an
+       element without ownership.
+     - ``tb_l2_bank`` (extra bench, 30 of 30 and 20 of 20). At a release it
+       does not count, and the three mutants show as survivors there.
+   * - R4
+     - The partition's Liberty views are written in full mode only.
+     - Views written under the safe and shift constraints carry no arc that
+       the full-mode view lacks, with equal delays and checks at least as
+       large. ``scan_en`` has no arc in any mode, since every mode holds it.
+     - ``make view_arcs`` and its case
+   * - R5
+     - Every tile run ends global routing one track over at one gcell.
+     - The read mux, repair buffers and diodes gathered against bank 2's
+       service pins. A 35% band along each service edge removed it.
+     - run record *l2_data_tile: global-route overflow under bank 2*
+   * - R6
+     - Flat timing sums several extraction entries on one net.
+     - Six top nets each feed two ``chain_in`` pins of bank 2, each pin with
+       its own entry. Summing is the right reading. The reader now fails on
+       any note it cannot place, and a SPEF check catches faults it accepts.
+     - ``make flat_timing flat_timing_case``, run record *l2_data_tile:
+       partition extraction in flat timing*
+   * - R7
+     - The stop detector can race a ``pll_clk`` edge at the 4th ``ref_clk``
+       edge of a stop.
+     - Worked out in the plan: only a low stop of 60 to 80 ns with the PLL
+       leg on is exposed, with a runt on ``l2_clk`` in about 2.5% of such
+       stops. No change removes the race. It stays a listed weakness.
+     - plan, *Stop detector window*, ``make rate_mux_window``
+   * - R8
+     - Which endpoints does each exception cover, and does any hide a path
+       within one clock?
+     - In shift mode the ring-side crossings were one clock, and their
+       exceptions hid 100 endpoints. They now hold in full and safe only. No
+       exception hides a path within one clock in any mode.
+     - ``make exception_endpoints`` and its case, *L2 data-array tile:
+       timing exceptions*
