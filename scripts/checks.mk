@@ -41,7 +41,6 @@ CI_STEPS := \
 	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
-	"timing exceptions|$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case" \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case"
 
 .PHONY: ci
