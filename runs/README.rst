@@ -49,6 +49,7 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 11, CAPTURE reset held in test mode GDS        +0.262   0      +0.331 / +0.111   1 track  -     -           ``l2_data_tile-scan-enable-slew.rst``
 12, rate mux stop detector          GDS        +0.269   0      +0.334 / +0.099   1 track  -     -           ``l2_data_tile-rate-mux-restart.rst``
 13, service-edge bands              GDS        +0.260   0      +0.326 / +0.107   0        0     142,170     ``l2_data_tile-service-band.rst``
+14, shift-mode crossings timed      GDS        +0.260   0      +0.253 / +0.070   0        0     144,998     ``l2_data_tile-shift-crossings.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
@@ -56,4 +57,5 @@ shift mode in runs 2 and 3. Hold of runs 1 to 9 is sign-off's; that of run 10
 is the flow's final timing, and sign-off's whole run on it is in
 ``l2_data_tile-signoff.rst``. Runs 11 and 12 give sign-off's setup from
 ``--only slack,electrical`` and the flow's hold, and area was not noted. Run 13
-is sign-off's whole run with ``--record``, on commit ``1ca2465``.
+is sign-off's whole run with ``--record``, on commit ``1ca2465``. Run 14 is
+the release layout, whose figures come from the whole runs of ``make signoff``.
