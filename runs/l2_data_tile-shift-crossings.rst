@@ -23,7 +23,7 @@ hold, which raised the top's hold buffers from 16 to 211.
 =========================================== ============ ============
 figure                                      run 13       run 14
 =========================================== ============ ============
-tile endpoints under a path exception       2,087        1,987
+tile endpoints under a path exception       2,083        1,987
 hidden within one clock, without a proof    100          0
 setup, full at slow (sign-off), ns          +0.260       +0.260
 hold, worst mode and corner (sign-off), ns  +0.107       +0.070
