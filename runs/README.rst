@@ -8,7 +8,8 @@ corners, overflow is global-route overflow, DRC is the kit deck's marker count
 and area is the cell area without macros, fill or decap. The record of each
 run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
-written by ``signoff run --record``.
+written by ``signoff run --record``. The clean-checkout release run of both levels is in
+``release-1.0.rst``.
 
 Partition ``l2_bank``
 ---------------------
