@@ -22,23 +22,22 @@ switch $mode {
         # The tester holds shift_clk low through an at-speed capture, so with test_mode
         # free it clocks nothing here; shifting is timed in shift mode.
         set_case_analysis 0 [get_ports shift_clk]
-        # The rate mux is held on its pll_clk leg, enabled and allowed; its ref_clk leg is
-        # timed in safe mode.
-        set_case_analysis 1 [get_pins $pll_leg_gate/B]
-        # Same reason as above.
-        set_case_analysis 1 [get_pins $pll_leg_gate/C]
-        # Same reason as above, for the idle leg.
+        # The rate mux runs on its pll_clk leg: the idle ref_clk leg is held off, and the
+        # running leg's enable is left free, so that its clock gating check is timed here.
         set_case_analysis 0 [get_pins $ref_leg_gate/B]
+        # The allow pin comes from the stop detector on the ref_clk side and cannot be timed
+        # within one clock. The testbench asserts that it rises only while the leg's enable is
+        # low and falls only after pll_clk has stood still for the detector's length.
+        set_case_analysis 1 [get_pins $pll_leg_gate/C]
     }
     safe {
         # Safe mode is mission use on the board oscillator, so scan test is off.
         set_case_analysis 0 [get_ports test_mode]
         # No shifting in mission use.
         set_case_analysis 0 [get_ports scan_en]
-        # The rate mux is held on its ref_clk leg, as with the PLL off.
+        # The rate mux runs on its ref_clk leg, as with the PLL off: the idle pll_clk leg is
+        # held off, and the running leg's enable is left free for its clock gating check.
         set_case_analysis 0 [get_pins $pll_leg_gate/B]
-        # Same reason as above, for the running leg.
-        set_case_analysis 1 [get_pins $ref_leg_gate/B]
     }
     shift {
         # Scan test with the chains shifting: the clock controller passes shift_clk to the
