@@ -127,20 +127,23 @@ set electrical_margin 10
 
 # clock tree
 # One trunk of strong buffers runs from the clock controller's output north and then east to
-# the notch corner, on Metal5 and TopMetal1. There one buffer a branch drives each partition
-# clock pin and the l2_clk buffer. The branches to banks 0 and 3 run the length of the port
-# channels unbuffered, since the channels hold no rows, and the near branches get delay
-# cells until all four pins and l2_clk arrive within the window. A strong buffer with its
-# small load is the finest delay step, and a weak one the coarse step.
+# the notch corner, on Metal5 and TopMetal1. There the corner buffer drives the l2_clk buffer
+# and one buffer a branch, each standing at its partition clock pin, so the wires to banks 0
+# and 3 run the length of the port channels ahead of their branch buffers. The near branches
+# get delay cells until all four pins and l2_clk arrive within the window. A strong buffer
+# with its small load is the finest delay step, and a weak one the coarse step.
 set trunk_cell sg13g2_buf_16
 set branch_cell sg13g2_buf_16
 set branch_delay_cells {sg13g2_buf_16 sg13g2_buf_1}
 set trunk_step 400.0
 set corner_inset 18.0
 set trunk_layers Metal5-TopMetal1
-# Global routes still read the trunk about 0.1 ns slower than extraction, as the run record
-# "l2_data_tile: clock trunk to the notch corner" shows.
-set trunk_route_allowance 0.10
+# The top's registers are aimed at the middle of the partitions' sink window, scaled by the
+# constraints' late derate, since the script reads late arrivals. Global routes read the gap
+# between them and the partition pins 0.16 ns longer than flat timing of the routed tile, as
+# the run record "l2_data_tile: top clock tree aimed at the partitions' sinks" shows.
+set clock_late_derate 1.05
+set tree_gap_allowance 0.16
 set l2_clock_buffer u_l2_clk_buffer.u_cell
 set pin_tolerance 0.04
 set tree_leaf_size 8

@@ -28,12 +28,16 @@ proc trunk_point {distance} {
     return [list [expr {$root_x + $distance - $rise}] $corner_y]
 }
 
-# branches at the corner
+# branches
+# Each branch buffer stands at its partition pin, so the far pins see the same sharp edge as
+# the near ones. Behind a channel-long wire their slew was 2.5 times the near pins', and the
+# partitions' own trees were 0.09 ns slower there.
 set branch_buffers {}
 foreach bank [bank_instances] {
     set pin [get_pins [$bank getName]/$bank_clock_pin]
+    lassign [[[$block findInst [$bank getName]] findITerm $bank_clock_pin] getAvgXY] found pin_x pin_y
     lappend branch_buffers [insert_buffer -buffer_cell $branch_cell -load_pins [list $pin] \
-        -location [list $corner_x $corner_y] -buffer_name clock_branch -net_name clock_branch]
+        -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clock_branch -net_name clock_branch]
 }
 set l2_buffer [$block findInst $l2_clock_buffer]
 $l2_buffer setLocation [expr {round($corner_x * $units)}] [expr {round($corner_y * $units)}]
@@ -86,12 +90,10 @@ estimate_parasitics -placement
 report_cts -out_file $out/cts.rpt
 
 # trunk delay
-# The tree builder balances the top's registers against the partitions' registers with the
-# trunk priced by placement estimates, which read the TopMetal1 trunk some 0.25 ns slower than
-# extraction, so the top's registers come out late. The offset that the builder chose between
-# the mean arrival at the top's registers and at the partition pins is kept, and the trunk
-# gets delay cells at its root until, on global routes, the pins are that far behind the
-# registers again, plus the margin by which global routes still read the trunk too slow.
+# The top's registers are aimed at the middle of the partitions' own sink window, which the
+# partition's timing view gives as its least and greatest clock tree path at the pin's slew.
+# The tree builder balances them to a single insertion of that view instead, and where that
+# left them early the whole of the difference became tile skew.
 set clock_name [get_full_name [get_clocks *_core]]
 set partition_pins [lmap bank [bank_instances] { get_pins [$bank getName]/$bank_clock_pin }]
 set top_registers {}
@@ -107,7 +109,39 @@ proc pin_arrival {pin} {
 proc mean_arrival {pins} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins { pin_arrival $pin }]] / [llength $pins]}
 }
-set offset [expr {[mean_arrival $top_registers] - [mean_arrival $partition_pins]}]
+
+# Clock tree path of the partition's view at the given input slew, least or greatest.
+proc quoted_after {text marker start} {
+    set at [string first $marker $text $start]
+    if {$at < 0} {
+        return ""
+    }
+    set first [expr {$at + [string length $marker]}]
+    string range $text $first [expr {[string first "\"" $text $first] - 1}]
+}
+proc view_tree_path {kind slew} {
+    global corner
+    set input [open [bank_view $corner] r]
+    set text [read $input]
+    close $input
+    set at [string first "timing_type : ${kind}_clock_tree_path;" $text]
+    set table_at [string first "cell_rise(" $text $at]
+    set template [string range $text [expr {$table_at + 10}] [expr {[string first ")" $text $table_at] - 1}]]
+    set values [split [quoted_after $text "values(\"" $table_at] ,]
+    set slews [split [quoted_after $text "index_1(\"" [string first "lu_table_template($template)" $text]] ,]
+    if {$at < 0 || [llength $values] < 2 || [llength $values] != [llength $slews]} {
+        error "view_tree_path: no ${kind}_clock_tree_path table in [bank_view $corner]"
+    }
+    set index 1
+    while {$index < [llength $slews] - 1 && [lindex $slews $index] < $slew} {
+        incr index
+    }
+    set x0 [lindex $slews [expr {$index - 1}]]
+    set x1 [lindex $slews $index]
+    set y0 [lindex $values [expr {$index - 1}]]
+    set y1 [lindex $values $index]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
 
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -116,6 +150,13 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 unset_dont_touch $trunk_nets
 unset_dont_touch [concat $trunk_buffers $branch_buffers [list [get_cells $l2_clock_buffer]]]
+
+set pin_slew [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin slew_max_rise }]]
+set window_early [view_tree_path min $pin_slew]
+set window_late [view_tree_path max $pin_slew]
+set offset [expr {$clock_late_derate * ($window_early + $window_late) / 2.0}]
+puts [format "partition sink window: %.3f to %.3f ns behind its pin at a slew of %.3f ns, aim %.3f ns late" \
+    $window_early $window_late $pin_slew $offset]
 
 # Routes a delay cell in before the given load pins and returns the new arrival of one of them.
 proc try_delay {cell loads pin} {
@@ -156,14 +197,33 @@ proc delay_to {loads pin goal} {
     return $added
 }
 
+# Global routes read the gap too long by the allowance, so it is aimed that much further.
+# Top registers that come late delay the trunk's root, and early ones the other loads of the
+# root net, which carry the top's leaf trees.
 set top_mean [mean_arrival $top_registers]
 set pin_mean [mean_arrival $partition_pins]
+set gap_error [expr {$top_mean - $pin_mean - ($offset + $tree_gap_allowance)}]
 set trunk_root [get_pins [get_full_name [lindex $trunk_buffers end]]/A]
 set first_pin [lindex $partition_pins 0]
-set goal [expr {[pin_arrival $first_pin] + $top_mean - $pin_mean - $offset + $trunk_route_allowance}]
-set added [delay_to [list $trunk_root] $first_pin $goal]
-puts [format "trunk root: delay cells {%s}, pins %.3f ns after the top's registers' mean %.3f ns, against %.3f ns from the tree builder" \
-    $added [expr {[mean_arrival $partition_pins] - $top_mean + $offset}] $top_mean $offset]
+set first_register [lindex $top_registers 0]
+if {$gap_error > 0} {
+    set added [delay_to [list $trunk_root] $first_pin [expr {[pin_arrival $first_pin] + $gap_error}]]
+    set side trunk
+} else {
+    set root_net [get_nets -of_objects [get_pins $core_clock_driver/X]]
+    set top_loads {}
+    foreach load [get_pins -of_objects $root_net -filter "direction == input"] {
+        if {[get_full_name $load] ne [get_full_name $trunk_root]} {
+            lappend top_loads $load
+        }
+    }
+    set added [delay_to $top_loads $first_register [expr {[pin_arrival $first_register] - $gap_error}]]
+    set side "top's leaf trees"
+}
+set top_mean [mean_arrival $top_registers]
+set pin_mean [mean_arrival $partition_pins]
+puts [format "root delay on the %s: cells {%s}, top's registers %.3f ns behind the pins (aim %.3f and %.3f allowance), was %+.3f ns off" \
+    $side $added [expr {$top_mean - $pin_mean}] $offset $tree_gap_allowance $gap_error]
 
 # partition pin window
 # The far branches run the length of a channel, so the near pins and l2_clk get delay cells
