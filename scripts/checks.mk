@@ -41,7 +41,7 @@ CI_STEPS := \
 	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
-	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case"
+	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
@@ -75,7 +75,7 @@ SIGNOFF_STEPS := \
 	"tile check cases|$(MAKE) --no-print-directory DESIGN=l2_data_tile flat_timing_case clock_skew_case channel_width_case partition_utilization_case scan_enable_delay_case" \
 	"scan flush|$(MAKE) --no-print-directory SCAN_STAGE=final scan_flush scan_flush_cases scan_settle scan_settle_case" \
 	"scan capture|$(MAKE) --no-print-directory SCAN_STAGE=final scan_capture scan_capture_case" \
-	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case" \
+	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
 	"timing exceptions|$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case" \
 	"hand-off views|$(MAKE) --no-print-directory handoff handoff_check handoff_check_case"
@@ -96,22 +96,30 @@ signoff:
 	[ $$failed -eq 0 ]
 
 # PLL starts and restarts at swept phases of ref_clk, on the RTL: from a rate mux forced to a stale
-# state with pll_clk held low and held high, and from random starts of the tile for three seeds.
+# state with pll_clk held low and held high, from random starts of the tile for three seeds, and in
+# the rate switch and safe-mode runs. These runs also check the PLL leg's allow pin, whose probes
+# reach inside the rate mux and are therefore left out of netlist runs and of the sign-off bench.
 RATE_RESTART := build/rate_restart
 RATE_RESTART_SEEDS := 1 2 3
+RATE_RESTART_TESTS := rate_switch safe
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_TOP := tb_l2_data_tile
 
-# verdict of one run: $(call restart_verdict,LOG,NAME,EXIT_STATUS)
-restart_verdict = if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(1); then echo "pass  $(2)"; \
-	else echo "FAIL  $(2) (log $(1))"; failed=$$((failed + 1)); fi; \
-	grep -e 'PLL starts' $(1) | sed 's/^/        /'; grep -m 6 'ERROR' $(1) | sed 's/^/        /'
+# source that turns on the bench's rate-mux probes: $(call rate_mux_probes,FILE)
+rate_mux_probes = printf '`define RATE_MUX_PROBES\n' > $(1)
 
-.PHONY: rate_restart rate_restart_case
+# verdict of one run, which must have checked the allow pin: $(call restart_verdict,LOG,NAME,EXIT_STATUS)
+restart_verdict = if [ $(3) -eq 0 ] && grep -q '^BENCH PASS' $(1) \
+	&& grep -q '^allow pin: [1-9][0-9]* rises and [1-9][0-9]* falls checked' $(1); then echo "pass  $(2)"; \
+	else echo "FAIL  $(2) (log $(1))"; failed=$$((failed + 1)); fi; \
+	grep -e 'PLL starts' -e '^allow pin' $(1) | sed 's/^/        /'; grep -m 6 'ERROR' $(1) | sed 's/^/        /'
+
+.PHONY: rate_restart rate_restart_case allow_assertion_case
 rate_restart: SHELL := /bin/bash
 rate_restart:
 	@mkdir -p $(RATE_RESTART)
-	@printf '%s\n' $(KIT_VERILOG) $(TILE_RTL) $(BENCH_FILES) > $(RATE_RESTART)/files.f
+	@$(call rate_mux_probes,$(RATE_RESTART)/probes.sv)
+	@printf '%s\n' $(KIT_VERILOG) $(TILE_RTL) $(RATE_RESTART)/probes.sv $(BENCH_FILES) > $(RATE_RESTART)/files.f
 	@failed=0; \
 	for held in 0 1; do log=$(RATE_RESTART)/stale_held_$$held.log; \
 	$(call simulate_defined,$(RATE_RESTART)/files.f,$(BENCH_TOP),$$log,+test=pll_restart +pll_held=$$held,STALE_RATE_MUX); \
@@ -119,11 +127,15 @@ rate_restart:
 	for seed in $(RATE_RESTART_SEEDS); do log=$(RATE_RESTART)/random_$$seed.log; \
 	$(call simulate_random_start,$(RATE_RESTART)/files.f,$(BENCH_TOP),$$log,+test=pll_restart,$$seed,l2_data_tile); \
 	status=$$?; $(call restart_verdict,$$log,random start of the tile from seed $$seed,$$status); done; \
-	echo "rate_restart: $$failed of $$(( 2 + $(words $(RATE_RESTART_SEEDS)) )) runs failed"; \
+	for test in $(RATE_RESTART_TESTS); do log=$(RATE_RESTART)/$$test.log; \
+	$(call simulate_four_state,$(RATE_RESTART)/files.f,$(BENCH_TOP),$$log,+test=$$test); \
+	status=$$?; $(call restart_verdict,$$log,$$test run,$$status); done; \
+	echo "rate_restart: $$failed of $$(( 2 + $(words $(RATE_RESTART_SEEDS) $(RATE_RESTART_TESTS)) )) runs failed"; \
 	[ $$failed -eq 0 ]
 
 # On a copy of the RTL whose PLL leg enable the stop detector cannot clear, the stale start with
-# pll_clk held low must fail at power-up or at the first PLL start.
+# pll_clk held low must fail at power-up or at the first PLL start, and the allow pin must be seen to
+# rise with the enable high.
 RATE_RESTART_CASE := $(RATE_RESTART)/case
 rate_restart_case: SHELL := /bin/bash
 rate_restart_case:
@@ -131,14 +143,41 @@ rate_restart_case:
 	@sed -f tests/cases/rate_restart/pll_enable_without_clear.sed rtl/top/rate_mux.sv > $(RATE_RESTART_CASE)/rtl/top/rate_mux.sv
 	@if cmp -s rtl/top/rate_mux.sv $(RATE_RESTART_CASE)/rtl/top/rate_mux.sv; then \
 	echo "rate_restart_case: the case script left rate_mux.sv unchanged"; exit 1; fi
-	@printf '%s\n' $(KIT_VERILOG) $(addprefix $(RATE_RESTART_CASE)/,$(TILE_RTL)) $(BENCH_FILES) > $(RATE_RESTART_CASE)/files.f
+	@$(call rate_mux_probes,$(RATE_RESTART_CASE)/probes.sv)
+	@printf '%s\n' $(KIT_VERILOG) $(addprefix $(RATE_RESTART_CASE)/,$(TILE_RTL)) $(RATE_RESTART_CASE)/probes.sv \
+	$(BENCH_FILES) > $(RATE_RESTART_CASE)/files.f
 	@log=$(RATE_RESTART_CASE)/stale_held_0.log; \
 	if $(call simulate_defined,$(RATE_RESTART_CASE)/files.f,$(BENCH_TOP),$$log,+test=pll_restart +pll_held=0,STALE_RATE_MUX); then \
 	echo "rate_restart_case: the stale start with pll_clk held low passed a PLL leg enable without clear"; exit 1; fi; \
 	first=$$(awk '/ERROR \[pll_restart\]/ { print "start"; exit } /^first start after power-up:/ { print "later"; exit }' $$log); \
 	if [ "$$first" != start ]; then \
 	echo "rate_restart_case: the stale start ran to its first restart without an error (log $$log)"; exit 1; fi; \
+	if ! grep -q 'ERROR \[pll_restart\] allow pin rose with the PLL leg enable at 1' $$log; then \
+	echo "rate_restart_case: no allow pin error for a rise with the enable high (log $$log)"; exit 1; fi; \
 	echo "stale start with pll_clk held low failed at the first PLL start, as it must:"; \
+	grep -m 3 'ERROR' $$log | sed 's/^/        /'; grep -m 1 'allow pin rose' $$log | sed 's/^/        /'
+
+# On a copy of the RTL whose stop flag comes from the detector's third stage, a restart run must fail,
+# and its first error must be the allow pin's own.
+ALLOW_CASE := $(RATE_RESTART)/allow_case
+allow_assertion_case: SHELL := /bin/bash
+allow_assertion_case:
+	@rm -rf $(ALLOW_CASE) && mkdir -p $(ALLOW_CASE) && cp -r rtl $(ALLOW_CASE)/
+	@sed -f tests/cases/rate_restart/stop_detector_three_stages.sed rtl/top/rate_mux.sv > $(ALLOW_CASE)/rtl/top/rate_mux.sv
+	@if cmp -s rtl/top/rate_mux.sv $(ALLOW_CASE)/rtl/top/rate_mux.sv; then \
+	echo "allow_assertion_case: the case script left rate_mux.sv unchanged"; exit 1; fi
+	@$(call rate_mux_probes,$(ALLOW_CASE)/probes.sv)
+	@printf '%s\n' $(KIT_VERILOG) $(addprefix $(ALLOW_CASE)/,$(TILE_RTL)) $(ALLOW_CASE)/probes.sv \
+	$(BENCH_FILES) > $(ALLOW_CASE)/files.f
+	@log=$(ALLOW_CASE)/pll_restart.log; \
+	if $(call simulate_four_state,$(ALLOW_CASE)/files.f,$(BENCH_TOP),$$log,+test=pll_restart +pll_held=0); then \
+	echo "allow_assertion_case: the restart run passed a stop detector one stage short"; exit 1; fi; \
+	if ! grep -q '^BENCH FAIL' $$log; then \
+	echo "allow_assertion_case: the restart run ended without its verdict (log $$log)"; exit 1; fi; \
+	first=$$(grep -m 1 'ERROR' $$log); \
+	if [[ "$$first" != *'ERROR [pll_restart] allow pin fell after'* ]]; then \
+	echo "allow_assertion_case: the first error is not the allow pin's (log $$log)"; exit 1; fi; \
+	echo "restart run with a stop detector one stage short failed on the allow pin, as it must:"; \
 	grep -m 3 'ERROR' $$log | sed 's/^/        /'
 
 # The delays behind the stop detector's race window in the plan, on the final tile.

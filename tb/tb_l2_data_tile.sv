@@ -1323,6 +1323,109 @@ module tb_l2_data_tile;
     expect_core_period(pll_period, 4, "after a short pause of pll_clk");
   endtask
 
+`ifdef RATE_MUX_PROBES
+  // PLL leg allow pin
+  // The pin is held by a case value in timing, so its two rules are checked here on the RTL. It may rise
+  // only while the leg's enable is low, and fall only after pll_clk has held one level across
+  // PLL_IDLE_REF_CYCLES rising edges of ref_clk. The detector registers have no reset, so the checks that
+  // depend on a register start only after pll_clk has cleared it, because a stale or random power-up
+  // state can drop the pin at the first ref_clk edge.
+  wire gate_allow = dut.u_rate_mux.u_pll_gate.allow;
+  wire gate_enable = dut.u_rate_mux.u_pll_gate.enable;
+  wire [3:0] detector_high = dut.u_rate_mux.high_seen;
+  wire [3:0] detector_low = dut.u_rate_mux.low_seen;
+
+  real high_cleared = -1.0;
+  real low_cleared = -1.0;
+  real ref_rises [$];
+  int rises_at_level;
+  int pll_holds;
+  logic allow_previous = 1'bx;
+  int allow_rises_checked;
+  int allow_falls_checked;
+  int allow_rises_unarmed;
+  int allow_falls_unarmed;
+
+  // First clear of each register
+  always @(detector_high)
+    if (detector_high === 4'b0000 && high_cleared < 0.0)
+      high_cleared = $realtime;
+
+  always @(detector_low)
+    if (detector_low === 4'b0000 && low_cleared < 0.0)
+      low_cleared = $realtime;
+
+  // ref_clk rises since the last pll_clk edge
+  always @(posedge ref_clk) begin
+    ref_rises.push_back($realtime);
+    if (ref_rises.size() > PLL_IDLE_REF_CYCLES)
+      void'(ref_rises.pop_front());
+    rises_at_level++;
+    if (rises_at_level == PLL_IDLE_REF_CYCLES)
+      pll_holds++;
+  end
+
+  always @(posedge pll_clk or negedge pll_clk)
+    rises_at_level = 0;
+
+  // A ref_clk rise in the same time step as the last pll_clk edge counts, since the simulator may take
+  // either first. A restart edge close to the 4th ref_clk rise of a low stop can cut the pin in silicon,
+  // through the delays of the flag and of the clear. With no delays the pin falls at that rise and clears
+  // the enable at once, or a restart in the same time step clears the register before it can flag, so
+  // the race needs no exclusion here.
+  function automatic int ref_rises_since_pll_edge();
+    int count = 0;
+    foreach (ref_rises[i])
+      if (ref_rises[i] >= pll_last_edge)
+        count++;
+    return count;
+  endfunction
+
+  // A fall comes from the register that pll_clk's present level fills. A rise can also come from a stale
+  // register that shifts its last 1 out, so the rise check waits for both registers to be cleared.
+  always @(gate_allow) begin
+    real cleared;
+    int rises;
+    if (gate_allow === 1'b1) begin
+      cleared = high_cleared > low_cleared ? high_cleared : low_cleared;
+      if (high_cleared < 0.0 || low_cleared < 0.0 || cleared >= $realtime) begin
+        allow_rises_unarmed++;
+      end else begin
+        allow_rises_checked++;
+        assert (gate_enable === 1'b0)
+        else fail($sformatf("allow pin rose with the PLL leg enable at %b", gate_enable));
+      end
+    end else if (allow_previous === 1'b1) begin
+      cleared = pll_clk === 1'b1 ? high_cleared : low_cleared;
+      if (cleared < 0.0 || cleared >= $realtime) begin
+        allow_falls_unarmed++;
+      end else begin
+        allow_falls_checked++;
+        rises = ref_rises_since_pll_edge();
+        assert (rises >= PLL_IDLE_REF_CYCLES)
+        else fail($sformatf("allow pin fell after %0d ref_clk rises at one pll_clk level, the last edge at %.3f ns",
+                            rises, pll_last_edge));
+      end
+    end
+    allow_previous = gate_allow;
+  end
+
+  // Run summary
+  function automatic string cleared_time(real cleared);
+    return cleared < 0.0 ? "never" : $sformatf("%.3f ns", cleared);
+  endfunction
+
+  function automatic void allow_pin_summary();
+    $display("allow pin: %0d rises and %0d falls checked, %0d rises and %0d falls before the detector was cleared",
+             allow_rises_checked, allow_falls_checked, allow_rises_unarmed, allow_falls_unarmed);
+    $display("allow pin checks armed for high_seen at %s and for low_seen at %s, %0d stops of pll_clk seen",
+             cleared_time(high_cleared), cleared_time(low_cleared), pll_holds);
+    if (pll_holds > 0 && (allow_rises_checked == 0 || allow_falls_checked == 0))
+      fail($sformatf("allow pin: pll_clk held its level %0d times, but %0d rises and %0d falls were checked",
+                     pll_holds, allow_rises_checked, allow_falls_checked));
+  endfunction
+`endif
+
   // ---------------------------------------------------------------------
   // BIST
 
@@ -3017,6 +3120,9 @@ module tb_l2_data_tile;
     $display("%0d bank releases after BIST checked to the edge", releases_checked);
     $display("%0d reads answered (%0d corrected, %0d uncorrectable), %0d ring packets, %0d errors", reads_answered,
              flagged_corrected, flagged_uncorrectable, ring_packets, errors);
+`ifdef RATE_MUX_PROBES
+    allow_pin_summary();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
