@@ -66,26 +66,25 @@ Results
 -------
 
 The counts below and the tables at the end come from one run of the target on
-the layouts of commit e796401. The partition has no path exception, so all of
+the layouts of release 1.0.1, built by the scripts of commit 58df434. The partition has no path exception, so all of
 its exceptions are case values.
 
 =========== ======== ================= ======================== =======================
 level       mode     timed endpoints   under a path exception   summed over the lines
 =========== ======== ================= ======================== =======================
-tile        full     5152              995                      3420
-tile        safe     5133              261                      522
+tile        full     5152              994                      3418
+tile        safe     5133              260                      520
 tile        shift    5072              731                      1462
 partition   full     7144              0                        0
 partition   safe     7144              0                        0
 partition   shift    7144              0                        0
 =========== ======== ================= ======================== =======================
 
-Over the three modes the tile has 15,357 timed endpoints, of which 1,987 lie
+Over the three modes the tile has 15,357 timed endpoints, of which 1,985 lie
 under a path exception. The sum over the lines counts an endpoint once for
 every line that covers it, so the bound and the hold false path on the same
-points count it twice, and it comes to 5,404. Sign-off's figure of excepted
-endpoints is of that kind. On the layouts of commit ``5688811`` this target
-summed 5,604 of 15,357, where sign-off's run on them recorded 5,602 of
+points count it twice, and it comes to 5,400. Sign-off's figure of excepted
+endpoints is of that kind, and its run on the same layouts recorded 5,398 of
 15,356. The differences of one and two endpoints were not traced.
 
 No path exception hides a path within one clock in any mode. Every crossing
@@ -109,7 +108,7 @@ Case values
 
 In ``shift``, ``test_mode`` at 1 hides the mission paths, which ``full`` and
 ``safe`` time. Lifted, it adds a clock pair at 1,534 endpoints. In ``safe``,
-``test_mode`` at 0 hides the test-mode paths at 715 endpoints, which ``full``
+``test_mode`` at 0 hides the test-mode paths at 707 endpoints, which ``full``
 and ``shift`` time.
 
 The values on ``scan_en`` at both levels in every mode, and on ``shift_clk`` in
@@ -120,17 +119,37 @@ state the mode and guard against a later change of the clock controller. In
 the partition, ``test_mode`` moves the slack at 478 endpoints (the stage-C
 bypass) and hides no clock pair.
 
-The rate mux is held on one leg in every mode, so the clock gating checks of
-its two leg gates are timed in no mode. The enable pin of the ``pll_clk`` leg
-(``u_rate_mux.u_pll_gate.u_cell/B``, ``pll_clk`` to ``pll_clk``) and that of
-the ``ref_clk`` leg (``u_rate_mux.u_ref_gate.u_cell/B``, ``ref_clk`` to
-``ref_clk``) are the two endpoints that the target lists as hidden within one
-clock and timed in no mode. The ``pll_clk`` leg's allow pin (``C``, from the
-``ref_clk`` domain) is untimed as well, on purpose, as the run record
-*l2_data_tile: shift mode at sign-off* explains. Each enable changes on its own
-leg's falling edge, and that the change settles within the low phase is
-checked by no timing mode. Only the testbench's check of the shortest
-``l2_clk`` phase covers it, on the RTL.
+Each mode runs the rate mux on one leg, and the idle leg's enable pin holds
+the case value that picks it: ``u_rate_mux.u_ref_gate.u_cell/B`` at 0 in
+``full`` and ``shift``, and ``u_rate_mux.u_pll_gate.u_cell/B`` at 0 in
+``safe``. The running leg's enable pin has no case value, so the clock gating
+check of the ``pll_clk`` leg is timed in ``full`` and that of the ``ref_clk``
+leg in ``safe``. Each enable changes on its own leg's falling edge, and the
+check holds it against the leg's next rising edge (setup) and the falling
+edge it changed on (hold). Sign-off's report on the layouts of release 1.0.1:
+
+========================= ====== ============ ============ =======================================
+check                     mode   slow ns      fast ns      pin
+========================= ====== ============ ============ =======================================
+gating setup              full   +3.574       +3.875       ``u_rate_mux.u_pll_gate.u_cell/B``
+gating hold               full   +0.416       +0.143       ``u_rate_mux.u_pll_gate.u_cell/B``
+gating setup              safe   +8.920       +9.204       ``u_rate_mux.u_ref_gate.u_cell/B``
+gating hold               safe   +0.376       +0.125       ``u_rate_mux.u_ref_gate.u_cell/B``
+========================= ====== ============ ============ =======================================
+
+``shift`` holds the ``pll_clk`` leg on as in ``full``, with both of its
+inputs at 1, because the rate mux output is not used while the chains shift.
+
+The ``pll_clk`` leg's allow pin (``u_rate_mux.u_pll_gate.u_cell/C``) keeps a
+case value of 1 in ``full`` and ``shift``. The stop detector drives it from
+the ``ref_clk`` side, so its check would run from ``ref_clk`` to ``pll_clk``
+and cannot be timed within one clock. In its place the testbench asserts that
+the pin rises only while the leg's enable is low and falls only after
+``pll_clk`` has stood at one level for 4 ``ref_clk`` edges, in every rate
+switch, restart and stop run on the RTL (run record *l2_data_tile: PLL leg
+allow pin asserted*). The listed race of the plan's *Stop detector window* is
+its one other stated exception. On these layouts the target lists no endpoint
+that a case value hides within one clock and that no mode times.
 
 Other findings
 --------------
@@ -159,7 +178,7 @@ Tables
 
 The tables are written by ``make exception_endpoints`` (``tables.rst`` in its
 output folder, which the counts table under *Results* heads) from the layouts
-of commit e796401, and are copied here as written. Each row is one exception line in one mode. The endpoints covered are
+of release 1.0.1, and are copied here as written. Each row is one exception line in one mode. The endpoints covered are
 grouped by instance, with buses and numbered copies folded. For a case value
 the count gives the endpoints and clock pins it reaches, those it hides and
 those it moves. The clock pairs are those on the side that the exception acts
@@ -182,7 +201,7 @@ Tile, full mode
    * - tile.sdc:21
      - ``set_case_analysis 0 [get_ports scan_en]``
      - ``u_registers`` 762, ``u_response_fifo`` 294, ``u_request_fifo`` 220, ``u_ring_node`` 154, ``u_march_sequencer`` 92, ``u_bank*`` 8, 8 more groups
-     - 1550 reached, 0 hidden, 1 moved
+     - 1550 reached, 0 hidden, 0 moved
      - none hidden
      - No shifting at speed. test_mode stays free, so that the capture burst and the stage-C bypass legs are timed at pll_clk beside the mission paths.
    * - tile.sdc:24
@@ -192,162 +211,156 @@ Tile, full mode
      - none hidden
      - The tester holds shift_clk low through an at-speed capture, so with test_mode free it clocks nothing here; shifting is timed in shift mode.
    * - tile.sdc:27
-     - ``set_case_analysis 1 [get_pins $pll_leg_gate/B]``
-     - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
-     - 588 reached, 1 hidden, 0 moved
-     - pll_clk to pll_clk
-     - The rate mux is held on its pll_clk leg, enabled and allowed; its ref_clk leg is timed in safe mode. A mode value. Lifted, it adds max pll_clk to pll_clk (1), min pll_clk to pll_clk (1) within one clock.
-   * - tile.sdc:29
-     - ``set_case_analysis 1 [get_pins $pll_leg_gate/C]``
-     - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
-     - 588 reached, 1 hidden, 0 moved
-     - ref_clk to pll_clk
-     - As above.
-   * - tile.sdc:31
      - ``set_case_analysis 0 [get_pins $ref_leg_gate/B]``
      - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
      - 588 reached, 1 hidden, 0 moved
      - ref_clk to ref_clk
-     - Same reason as above, for the idle leg. A mode value. Lifted, it adds max ref_clk to ref_clk (1), min ref_clk to ref_clk (1) within one clock.
-   * - tile.sdc:121
+     - The rate mux runs on its pll_clk leg: the idle ref_clk leg is held off, and the running leg's enable is left free, so that its clock gating check is timed here. A mode value. Lifted, it adds max ref_clk to ref_clk (1), min ref_clk to ref_clk (1) within one clock.
+   * - tile.sdc:31
+     - ``set_case_analysis 1 [get_pins $pll_leg_gate/C]``
+     - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
+     - 588 reached, 1 hidden, 0 moved
+     - ref_clk to pll_clk
+     - The allow pin comes from the stop detector on the ref_clk side and cannot be timed within one clock. The testbench asserts that it rises only while the leg's enable is low and falls only after pll_clk has stood still for the detector's length.
+   * - tile.sdc:120
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]``
-     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``ANTENNA_*`` 2, ``u_request_fifo`` 1
-     - 122
+     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``u_request_fifo`` 1, ``ANTENNA_*`` 1
+     - 121
      - none to none, none to pll_clk_core, none to ring_clk
      - The scan channels carry data only while the chains shift, and the tester reads scan_out only then. scan_in reaches both the core and the ring-side chain, so its paths keep the crossing bound rather than a false path, and no hold check.
-   * - tile.sdc:123
+   * - tile.sdc:122
      - ``set_false_path -hold -from [get_ports scan_in*]``
-     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``ANTENNA_*`` 2, ``u_request_fifo`` 1
-     - 122
+     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``u_request_fifo`` 1, ``ANTENNA_*`` 1
+     - 121
      - no hold check on these paths
      - As above.
-   * - tile.sdc:128
+   * - tile.sdc:127
      - ``set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]``
      - ``ports`` 8
      - 8
      - none to none, pll_clk_core to none, ring_clk to none
      - Same reason as above, for the compactor outputs, which are held low outside test mode. Safe mode holds test_mode low, so there they are constant and need no exception.
-   * - tile.sdc:130
+   * - tile.sdc:129
      - ``set_false_path -hold -to [get_ports scan_out*]``
      - ``ports`` 8
      - 8
      - no hold check on these paths
      - As above.
-   * - tile.sdc:137
+   * - tile.sdc:136
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_clock_registers`` 12, 6 more groups
      - 714
      - none to none, none to pll_clk_core, none to ring_clk
      - Both resets are asserted asynchronously and released through synchronizers, and in test mode they act directly only while the clocks are stopped. The bound keeps the reset trees within a core period, and a hold check has no edge to count from.
-   * - tile.sdc:139
+   * - tile.sdc:138
      - ``set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_clock_registers`` 12, 6 more groups
      - 714
      - no hold check on these paths
      - As above.
-   * - tile.sdc:145
+   * - tile.sdc:144
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports test_mode]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_clock_registers`` 24, 5 more groups
      - 738
      - none to none, none to pll_clk, none to pll_clk_core, none to ring_clk
      - test_mode changes only with the clocks stopped, between mission use and test, so its paths get the crossing bound and no hold check.
-   * - tile.sdc:147
+   * - tile.sdc:146
      - ``set_false_path -hold -from [get_ports test_mode]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_clock_registers`` 24, 5 more groups
      - 738
      - no hold check on these paths
      - As above.
-   * - tile.sdc:160
+   * - tile.sdc:159
      - ``set_max_delay 8.0 -ignore_clock_latency -to $pointer_syncs``
      - ``u_response_fifo`` 6, ``u_request_fifo`` 6
      - 12
      - pll_clk_core to ring_clk, ring_clk to pll_clk_core
      - The Gray-coded pointers of both FIFOs cross between the ring side and the core through two-flop synchronizers. The bound keeps the bits of one pointer within a core period of each other, and hold has no meaning between the two clocks.
-   * - tile.sdc:162
+   * - tile.sdc:161
      - ``set_false_path -hold -to $pointer_syncs``
      - ``u_response_fifo`` 6, ``u_request_fifo`` 6
      - 12
      - pll_clk_core to ring_clk, ring_clk to pll_clk_core
      - As above.
-   * - tile.sdc:173
+   * - tile.sdc:172
      - ``set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_registers``
      - ``u_registers`` 45
      - 45
      - ring_clk to pll_clk_core
      - An entry is read only after its write pointer has passed the synchronizers, two cycles of the reading clock after the write, so the read paths get the same bound and no hold check. The request entries are named by the core registers that read them, so that other paths from the entries keep their own constraints.
-   * - tile.sdc:175
+   * - tile.sdc:174
      - ``set_false_path -hold -from $request_entries -to $core_registers``
      - ``u_registers`` 45
      - 45
      - ring_clk to pll_clk_core
      - As above.
-   * - tile.sdc:178
+   * - tile.sdc:177
      - ``set_max_delay 8.0 -ignore_clock_latency -from $response_entries -to $ring_side_clock``
      - ``u_ring_node`` 42
      - 42
      - pll_clk_core to ring_clk
      - Same reason as above, for the response FIFO, which the ring side reads.
-   * - tile.sdc:180
+   * - tile.sdc:179
      - ``set_false_path -hold -from $response_entries -to $ring_side_clock``
      - ``u_ring_node`` 42
      - 42
      - pll_clk_core to ring_clk
      - As above.
-   * - tile.sdc:185
+   * - tile.sdc:184
      - ``set_max_delay 8.0 -ignore_clock_latency -to $ready_sync``
      - ``u_core_ready_sync`` 1
      - 1
      - pll_clk_core to ring_clk
      - The core's ready flag reaches the ring side through a two-flop synchronizer.
-   * - tile.sdc:187
+   * - tile.sdc:186
      - ``set_false_path -hold -to $ready_sync``
      - ``u_core_ready_sync`` 1
      - 1
      - pll_clk_core to ring_clk
      - As above.
-   * - tile.sdc:195
+   * - tile.sdc:194
      - ``set_max_delay 8.0 -ignore_clock_latency -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, ring_clk to pll_clk, ring_clk to ref_clk
      - RATE is held on the ring side and reaches each rate mux leg through a two-flop synchronizer, as does each leg's enable for the other leg's interlock.
-   * - tile.sdc:197
+   * - tile.sdc:196
      - ``set_false_path -hold -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, ring_clk to pll_clk, ring_clk to ref_clk
      - As above.
-   * - tile.sdc:205
+   * - tile.sdc:204
      - ``set_max_delay 8.0 -ignore_clock_latency -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - The level of pll_clk clears the detector's ref_clk shift registers asynchronously, which is the point of the detector. Paths through their reset pins get the crossing bound and no hold check, since a release meets a first stage whose D is constant, with three more stages before the flag.
-   * - tile.sdc:207
+   * - tile.sdc:206
      - ``set_false_path -hold -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:213
+   * - tile.sdc:212
      - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:215
+   * - tile.sdc:214
      - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:221
+   * - tile.sdc:220
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - ring_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:223
+   * - tile.sdc:222
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
@@ -370,7 +383,7 @@ Tile, safe mode
    * - tile.sdc:35
      - ``set_case_analysis 0 [get_ports test_mode]``
      - ``u_registers`` 762, ``u_ring_node`` 308, ``u_request_fifo`` 288, ``u_response_fifo`` 180, ``u_march_sequencer`` 92, ``u_clock_registers`` 36, 9 more groups
-     - 1706 reached, 707 hidden, 1 moved
+     - 1706 reached, 707 hidden, 9 moved
      - none to none, none to ref_clk_core, none to ring_clk
      - Safe mode is mission use on the board oscillator, so scan test is off.
    * - tile.sdc:37
@@ -379,133 +392,127 @@ Tile, safe mode
      - 1550 reached, 0 hidden, 0 moved
      - none hidden
      - No shifting in mission use.
-   * - tile.sdc:39
+   * - tile.sdc:40
      - ``set_case_analysis 0 [get_pins $pll_leg_gate/B]``
      - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
      - 588 reached, 2 hidden, 0 moved
      - pll_clk to pll_clk, ref_clk to pll_clk
-     - The rate mux is held on its ref_clk leg, as with the PLL off. A mode value. Lifted, it adds max pll_clk to pll_clk (1), min pll_clk to pll_clk (1) within one clock.
-   * - tile.sdc:41
-     - ``set_case_analysis 1 [get_pins $ref_leg_gate/B]``
-     - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
-     - 588 reached, 1 hidden, 0 moved
-     - ref_clk to ref_clk
-     - Same reason as above, for the running leg. A mode value. Lifted, it adds max ref_clk to ref_clk (1), min ref_clk to ref_clk (1) within one clock.
-   * - tile.sdc:121
+     - The rate mux runs on its ref_clk leg, as with the PLL off: the idle pll_clk leg is held off, and the running leg's enable is left free for its clock gating check. A mode value. Lifted, it adds max pll_clk to pll_clk (1), min pll_clk to pll_clk (1) within one clock.
+   * - tile.sdc:120
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports scan_in*]``
-     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``ANTENNA_*`` 2, ``u_request_fifo`` 1
-     - 122
+     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``u_request_fifo`` 1, ``ANTENNA_*`` 1
+     - 121
      - none to none, none to ref_clk_core, none to ring_clk
      - The scan channels carry data only while the chains shift, and the tester reads scan_out only then. scan_in reaches both the core and the ring-side chain, so its paths keep the crossing bound rather than a false path, and no hold check.
-   * - tile.sdc:123
+   * - tile.sdc:122
      - ``set_false_path -hold -from [get_ports scan_in*]``
-     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``ANTENNA_*`` 2, ``u_request_fifo`` 1
-     - 122
+     - ``partition_diode_*`` 56, ``u_bank*`` 56, ``u_registers`` 7, ``u_request_fifo`` 1, ``ANTENNA_*`` 1
+     - 121
      - no hold check on these paths
      - As above.
-   * - tile.sdc:137
+   * - tile.sdc:136
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]``
-     - ``u_ring_reset_sync`` 3, ``u_ring_core_reset_sync`` 3, ``u_core_reset_sync`` 3, ``u_bank_reset_sync`` 2
+     - ``u_ring_core_reset_sync`` 3, ``u_ring_reset_sync`` 3, ``u_core_reset_sync`` 3, ``u_bank_reset_sync`` 2
      - 11
      - none to none, none to ref_clk_core, none to ring_clk
      - Both resets are asserted asynchronously and released through synchronizers, and in test mode they act directly only while the clocks are stopped. The bound keeps the reset trees within a core period, and a hold check has no edge to count from.
-   * - tile.sdc:139
+   * - tile.sdc:138
      - ``set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]``
-     - ``u_ring_reset_sync`` 3, ``u_ring_core_reset_sync`` 3, ``u_core_reset_sync`` 3, ``u_bank_reset_sync`` 2
+     - ``u_ring_core_reset_sync`` 3, ``u_ring_reset_sync`` 3, ``u_core_reset_sync`` 3, ``u_bank_reset_sync`` 2
      - 11
      - no hold check on these paths
      - As above.
-   * - tile.sdc:160
+   * - tile.sdc:159
      - ``set_max_delay 8.0 -ignore_clock_latency -to $pointer_syncs``
      - ``u_response_fifo`` 6, ``u_request_fifo`` 6
      - 12
      - ref_clk_core to ring_clk, ring_clk to ref_clk_core
      - The Gray-coded pointers of both FIFOs cross between the ring side and the core through two-flop synchronizers. The bound keeps the bits of one pointer within a core period of each other, and hold has no meaning between the two clocks.
-   * - tile.sdc:162
+   * - tile.sdc:161
      - ``set_false_path -hold -to $pointer_syncs``
      - ``u_response_fifo`` 6, ``u_request_fifo`` 6
      - 12
      - ref_clk_core to ring_clk, ring_clk to ref_clk_core
      - As above.
-   * - tile.sdc:173
+   * - tile.sdc:172
      - ``set_max_delay 8.0 -ignore_clock_latency -from $request_entries -to $core_registers``
      - ``u_registers`` 45
      - 45
      - ring_clk to ref_clk_core
      - An entry is read only after its write pointer has passed the synchronizers, two cycles of the reading clock after the write, so the read paths get the same bound and no hold check. The request entries are named by the core registers that read them, so that other paths from the entries keep their own constraints.
-   * - tile.sdc:175
+   * - tile.sdc:174
      - ``set_false_path -hold -from $request_entries -to $core_registers``
      - ``u_registers`` 45
      - 45
      - ring_clk to ref_clk_core
      - As above.
-   * - tile.sdc:178
+   * - tile.sdc:177
      - ``set_max_delay 8.0 -ignore_clock_latency -from $response_entries -to $ring_side_clock``
      - ``u_ring_node`` 42
      - 42
      - ref_clk_core to ring_clk
      - Same reason as above, for the response FIFO, which the ring side reads.
-   * - tile.sdc:180
+   * - tile.sdc:179
      - ``set_false_path -hold -from $response_entries -to $ring_side_clock``
      - ``u_ring_node`` 42
      - 42
      - ref_clk_core to ring_clk
      - As above.
-   * - tile.sdc:185
+   * - tile.sdc:184
      - ``set_max_delay 8.0 -ignore_clock_latency -to $ready_sync``
      - ``u_core_ready_sync`` 1
      - 1
      - ref_clk_core to ring_clk
      - The core's ready flag reaches the ring side through a two-flop synchronizer.
-   * - tile.sdc:187
+   * - tile.sdc:186
      - ``set_false_path -hold -to $ready_sync``
      - ``u_core_ready_sync`` 1
      - 1
      - ref_clk_core to ring_clk
      - As above.
-   * - tile.sdc:195
+   * - tile.sdc:194
      - ``set_max_delay 8.0 -ignore_clock_latency -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, ring_clk to pll_clk, ring_clk to ref_clk
      - RATE is held on the ring side and reaches each rate mux leg through a two-flop synchronizer, as does each leg's enable for the other leg's interlock.
-   * - tile.sdc:197
+   * - tile.sdc:196
      - ``set_false_path -hold -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, ring_clk to pll_clk, ring_clk to ref_clk
      - As above.
-   * - tile.sdc:205
+   * - tile.sdc:204
      - ``set_max_delay 8.0 -ignore_clock_latency -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - The level of pll_clk clears the detector's ref_clk shift registers asynchronously, which is the point of the detector. Paths through their reset pins get the crossing bound and no hold check, since a release meets a first stage whose D is constant, with three more stages before the flag.
-   * - tile.sdc:207
+   * - tile.sdc:206
      - ``set_false_path -hold -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:213
+   * - tile.sdc:212
      - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:215
+   * - tile.sdc:214
      - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:221
+   * - tile.sdc:220
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - ring_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:223
+   * - tile.sdc:222
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
@@ -525,91 +532,91 @@ Tile, shift mode
      - Count
      - Launch to capture
      - Reason, and proof or test within one clock
-   * - tile.sdc:46
+   * - tile.sdc:45
      - ``set_case_analysis 1 [get_ports test_mode]``
      - ``u_registers`` 762, ``u_ring_node`` 308, ``u_request_fifo`` 288, ``u_response_fifo`` 180, ``u_march_sequencer`` 92, ``u_clock_registers`` 36, 9 more groups
-     - 1706 reached, 1534 hidden, 3 moved
+     - 1706 reached, 1534 hidden, 67 moved
      - none to ring_clk, ring_clk to pll_clk, ring_clk to ref_clk, ring_clk to ring_clk, ring_clk to shift_clk, ring_clk to shift_clk_core, shift_clk to ring_clk, shift_clk to shift_clk, shift_clk_core to ring_clk, shift_clk_core to shift_clk_core
      - Scan test with the chains shifting: the clock controller passes shift_clk to the core and the test clock mux passes it to the ring side. A mode value. Lifted, it adds max ring_clk to ring_clk (981), max shift_clk_core to shift_clk_core (455), min ring_clk to ring_clk (733), min shift_clk to shift_clk (248), min shift_clk_core to shift_clk_core (455) within one clock.
-   * - tile.sdc:48
+   * - tile.sdc:47
      - ``set_case_analysis 1 [get_ports scan_en]``
      - ``u_registers`` 762, ``u_response_fifo`` 294, ``u_request_fifo`` 220, ``u_ring_node`` 154, ``u_march_sequencer`` 92, ``u_bank*`` 8, 8 more groups
-     - 1550 reached, 0 hidden, 166 moved
+     - 1550 reached, 0 hidden, 0 moved
      - none hidden
      - As above.
-   * - tile.sdc:51
+   * - tile.sdc:50
      - ``set_case_analysis 1 [get_pins $pll_leg_gate/B]``
      - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
      - 588 reached, 1 hidden, 0 moved
      - pll_clk to pll_clk
      - The rate mux output is not used while the chains shift. Its legs are held as in full mode, so that the stop detector's flag is not timed as a gate of pll_clk. A mode value. Lifted, it adds max pll_clk to pll_clk (1), min pll_clk to pll_clk (1) within one clock.
-   * - tile.sdc:53
+   * - tile.sdc:52
      - ``set_case_analysis 1 [get_pins $pll_leg_gate/C]``
      - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
      - 588 reached, 1 hidden, 0 moved
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:55
+   * - tile.sdc:54
      - ``set_case_analysis 0 [get_pins $ref_leg_gate/B]``
      - ``u_registers`` 381, ``u_response_fifo`` 140, ``u_march_sequencer`` 46, ``u_request_fifo`` 12, ``u_bank*`` 4, ``u_bank_reset_sync`` 2, 2 more groups
      - 588 reached, 1 hidden, 0 moved
      - ref_clk to ref_clk
      - Same reason as above, for the idle leg. A mode value. Lifted, it adds max ref_clk to ref_clk (1), min ref_clk to ref_clk (1) within one clock.
-   * - tile.sdc:137
+   * - tile.sdc:136
      - ``set_max_delay 8.0 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_bank*`` 4, 6 more groups
      - 703
      - none to none, none to shift_clk, none to shift_clk_core
      - Both resets are asserted asynchronously and released through synchronizers, and in test mode they act directly only while the clocks are stopped. The bound keeps the reset trees within a core period, and a hold check has no edge to count from.
-   * - tile.sdc:139
+   * - tile.sdc:138
      - ``set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]``
      - ``u_registers`` 381, ``u_ring_node`` 154, ``u_request_fifo`` 80, ``u_march_sequencer`` 46, ``u_response_fifo`` 26, ``u_bank*`` 4, 6 more groups
      - 703
      - no hold check on these paths
      - As above.
-   * - tile.sdc:195
+   * - tile.sdc:194
      - ``set_max_delay 8.0 -ignore_clock_latency -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, shift_clk to pll_clk, shift_clk to ref_clk
      - RATE is held on the ring side and reaches each rate mux leg through a two-flop synchronizer, as does each leg's enable for the other leg's interlock.
-   * - tile.sdc:197
+   * - tile.sdc:196
      - ``set_false_path -hold -to $select_syncs``
      - ``u_rate_mux`` 4
      - 4
      - pll_clk to ref_clk, ref_clk to pll_clk, shift_clk to pll_clk, shift_clk to ref_clk
      - As above.
-   * - tile.sdc:205
+   * - tile.sdc:204
      - ``set_max_delay 8.0 -ignore_clock_latency -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - The level of pll_clk clears the detector's ref_clk shift registers asynchronously, which is the point of the detector. Paths through their reset pins get the crossing bound and no hold check, since a release meets a first stage whose D is constant, with three more stages before the flag.
-   * - tile.sdc:207
+   * - tile.sdc:206
      - ``set_false_path -hold -through $stop_detector_resets``
      - ``u_rate_mux`` 8
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:213
+   * - tile.sdc:212
      - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:215
+   * - tile.sdc:214
      - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:221
+   * - tile.sdc:220
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - shift_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:223
+   * - tile.sdc:222
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14

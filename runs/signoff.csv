@@ -17,16 +17,16 @@ l2_bank,wire_length_um,1.84631e+06
 l2_data_tile,bench_l2_clk_min_phase_ns,4.348
 l2_data_tile,bench_read_latency_cycles,4
 l2_data_tile,bench_tile_gbps,14.719
-l2_data_tile,cell_area_um2,144998
+l2_data_tile,cell_area_um2,143768
 l2_data_tile,core_area_um2,1.82556e+07
 l2_data_tile,die_area_um2,1.84391e+07
-l2_data_tile,excepted_endpoints,5402
-l2_data_tile,exceptions,38
-l2_data_tile,hold_slack_ns,0.069509
+l2_data_tile,excepted_endpoints,5398
+l2_data_tile,exceptions,36
+l2_data_tile,hold_slack_ns,0.077291
 l2_data_tile,max_delays_ns,8
 l2_data_tile,period_ns,8.696
-l2_data_tile,power_mw,123.266
-l2_data_tile,setup_slack_ns,0.259814
+l2_data_tile,power_mw,123.212
+l2_data_tile,setup_slack_ns,0.312545
 l2_data_tile,synth_cells,4608
 l2_data_tile,timed_endpoints,15356
-l2_data_tile,wire_length_um,1.22472e+06
+l2_data_tile,wire_length_um,1.22753e+06
