@@ -180,6 +180,27 @@ allow_assertion_case:
 	echo "restart run with a stop detector one stage short failed on the allow pin, as it must:"; \
 	grep -m 3 'ERROR' $$log | sed 's/^/        /'
 
+# pll_clk stopped after every edge of a rate switch either way, held past the stop detector's window and
+# briefly, then restarted at phases across a ref_clk period, on the RTL with the rate-mux probes. The
+# released rate mux fails it, because a pll_clk held high from the first rise after the ref_clk leg's
+# enable fell lets one pulse through beside the open ref_clk leg at the restart. Kept out of CI and
+# sign-off for that reason.
+RATE_SWITCH_STOP := build/rate_switch_stop
+
+.PHONY: rate_switch_stop
+rate_switch_stop: SHELL := /bin/bash
+rate_switch_stop:
+	@mkdir -p $(RATE_SWITCH_STOP)
+	@$(call rate_mux_probes,$(RATE_SWITCH_STOP)/probes.sv)
+	@printf '%s\n' $(KIT_VERILOG) $(TILE_RTL) $(RATE_SWITCH_STOP)/probes.sv $(BENCH_FILES) > $(RATE_SWITCH_STOP)/files.f
+	@log=$(RATE_SWITCH_STOP)/switch_stop.log; \
+	$(call simulate_four_state,$(RATE_SWITCH_STOP)/files.f,$(BENCH_TOP),$$log,+test=switch_stop); status=$$?; \
+	grep -e '^switch to' -e '^[0-9]* of [0-9]* restarts failed' $$log | sed 's/^/        /'; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$log && grep -q '^switch stops: [1-9][0-9]* stops' $$log; then \
+	grep '^switch stops:' $$log; echo "rate_switch_stop: pass"; \
+	else grep -m 12 'ERROR' $$log | sed 's/^/        /'; grep '^switch stops:' $$log; \
+	echo "rate_switch_stop: FAIL (log $$log)"; exit 1; fi
+
 # The delays behind the stop detector's race window in the plan, on the final tile.
 .PHONY: rate_mux_window
 rate_mux_window:

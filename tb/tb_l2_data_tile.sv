@@ -249,11 +249,14 @@ module tb_l2_data_tile;
 `endif
 
   // Error reporting
+  // A sweep that counts its failing points may raise the stop above the printed errors
+  int error_stop = ERROR_LIMIT;
+
   function automatic void fail(string message);
     errors++;
     if (errors <= ERROR_LIMIT)
       $display("%t ERROR [%s] %s", $realtime, test_name, message);
-    if (errors == ERROR_LIMIT) begin
+    if (errors == error_stop) begin
       $display("%t too many errors, run stopped", $realtime);
       $display("BENCH FAIL");
       $error("%0d errors", errors);
@@ -2961,6 +2964,217 @@ module tb_l2_data_tile;
   endtask
 
   // ---------------------------------------------------------------------
+  // pll_clk stopped inside a rate switch
+
+  localparam real SWITCH_STOP_HOLD_NS = 300.0;
+  localparam real SWITCH_STOP_ALIGN_NS = 3.0;
+  localparam int SWITCH_STOP_PHASES = 10;
+  localparam int SWITCH_STOP_EXTRA_EDGES = 4;
+  localparam int SWITCH_STOP_MAX_EDGES = 100;
+  localparam int SWITCH_STOP_ERROR_STOP = 20_000;
+
+  // pll_clk edges since the last byte of the latest RATE write, and the count at the last leg change
+  int write_edges;
+  int leg_change_edge;
+
+`ifdef RATE_MUX_PROBES
+  // Leg enables against the write
+  wire mux_ref_enable = dut.u_rate_mux.ref_enable;
+  wire mux_pll_enable = dut.u_rate_mux.pll_enable;
+  wire mux_pll_leg = dut.u_rate_mux.pll_leg;
+  bit leg_overlap_check;
+  int ref_enable_edge;
+  int pll_enable_edge;
+`endif
+
+  // Write edges at which each switch moved l2_clk and closed the old leg, by new leg (1 for pll_clk)
+  int switch_leg_edge [2];
+  int switch_close_edge [2];
+
+  // A short pause puts the first pll_clk rise 3 ns after the second ref_clk rise that follows a ring_clk
+  // rise. The RATE write that follows then meets pll_clk at one phase in every point of the sweep, so an
+  // edge count always names the same state of the switch. The pause is shorter than the stop detector's
+  // window.
+  task automatic align_pll();
+    @(ring_tick);
+    @(posedge ref_clk);
+    stop_pll(1'b0);
+    restart_pll(SWITCH_STOP_ALIGN_NS);
+  endtask
+
+  // Counts from the last byte of a RATE write
+  function automatic void write_count_clear();
+    write_edges = 0;
+    leg_change_edge = -1;
+`ifdef RATE_MUX_PROBES
+    ref_enable_edge = -1;
+    pll_enable_edge = -1;
+`endif
+  endfunction
+
+  task automatic measure_switch(bit to_pll);
+    leg_t target;
+    real start;
+    string what;
+    target = to_pll ? LEG_PLL : LEG_REF;
+    what = to_pll ? "switch to pll_clk" : "switch to ref_clk";
+    align_pll();
+    fork
+      ring_write(REG_RATE, {31'b0, to_pll});
+      begin
+        @(ring_packet_ends);
+        write_count_clear();
+        start = $realtime;
+        // each rise is read after the leg monitor has recorded it
+        while (leg_now != target && $realtime - start < SWITCH_TIMEOUT_NS) begin
+          @(posedge l2_clk);
+          #(0.002);
+        end
+      end
+    join
+    switch_leg_edge[to_pll] = leg_change_edge;
+    if (leg_now != target || leg_change_edge < 0 ||
+        leg_change_edge + SWITCH_STOP_EXTRA_EDGES > SWITCH_STOP_MAX_EDGES)
+      fail($sformatf("%s: l2_clk not on the new leg within %0d pll_clk edges of the write", what,
+                     SWITCH_STOP_MAX_EDGES - SWITCH_STOP_EXTRA_EDGES));
+    wait_core_period(to_pll ? pll_period : REF_PERIOD_NS, what);
+`ifdef RATE_MUX_PROBES
+    switch_close_edge[to_pll] = to_pll ? ref_enable_edge : pll_enable_edge;
+    if (to_pll)
+      $display("%s: ref_enable fell after pll_clk edge %0d of the write, pll_enable rose at edge %0d, %s %0d",
+               what, ref_enable_edge, pll_enable_edge, "l2_clk on pll_clk at edge", switch_leg_edge[to_pll]);
+    else
+      $display("%s: pll_enable fell at pll_clk edge %0d of the write, ref_enable rose after edge %0d, %s %0d",
+               what, pll_enable_edge, ref_enable_edge, "l2_clk on ref_clk after edge", switch_leg_edge[to_pll]);
+`else
+    $display("%s: l2_clk on the new leg after pll_clk edge %0d of the write", what, switch_leg_edge[to_pll]);
+`endif
+  endtask
+
+  int switch_stop_restarts;
+  int switch_stop_failures [2][2][SWITCH_STOP_MAX_EDGES + 1];
+  logic switch_stop_level [2][SWITCH_STOP_MAX_EDGES + 1];
+
+  // From a settled core on the other leg: a RATE write, pll_clk held at the level of the given edge after
+  // the write, then restarted at a phase of ref_clk. A long hold forces the core to ref_clk on the way.
+  task automatic switch_stop_point(bit to_pll, int edge_count, bit long_hold, real phase);
+    leg_t target;
+    logic level;
+    bit was_on_pll;
+`ifdef RATE_MUX_PROBES
+    int close_edge;
+`endif
+    int handovers_before;
+    int errors_before;
+    string what;
+    target = to_pll ? LEG_PLL : LEG_REF;
+    errors_before = errors;
+    align_pll();
+    handovers_before = leg_handovers;
+    fork
+      ring_write(REG_RATE, {31'b0, to_pll});
+      begin
+        @(ring_packet_ends);
+        write_count_clear();
+        repeat (edge_count)
+          @(posedge pll_clk or negedge pll_clk);
+        level = pll_clk;
+        stop_pll(level);
+        what = $sformatf("pll_clk stopped %s at edge %0d of a switch to %s, held %s, restarted at %.2f ns",
+                         level ? "high" : "low", edge_count, to_pll ? "pll_clk" : "ref_clk",
+                         long_hold ? "long" : "briefly", phase);
+`ifdef RATE_MUX_PROBES
+        close_edge = to_pll ? ref_enable_edge : pll_enable_edge;
+        if (edge_count > switch_close_edge[to_pll] && close_edge != switch_close_edge[to_pll])
+          fail($sformatf("%s: sweep out of step, the old leg closed at edge %0d of the write, not %0d", what,
+                         close_edge, switch_close_edge[to_pll]));
+`endif
+        #(1.0);
+        was_on_pll = leg_now == LEG_PLL;
+        if (edge_count > switch_leg_edge[to_pll] && leg_change_edge != switch_leg_edge[to_pll])
+          fail($sformatf("%s: sweep out of step, l2_clk moved leg at edge %0d of the write, not %0d", what,
+                         leg_change_edge, switch_leg_edge[to_pll]));
+        if (long_hold) begin
+          l2_target_period = REF_PERIOD_NS;
+          l2_target_run = 0;
+          #(SWITCH_STOP_HOLD_NS - 1.0);
+          if (leg_now != LEG_REF || l2_target_run < 3)
+            fail($sformatf("%s: l2_clk not on ref_clk at the end of the hold", what));
+        end else begin
+          // no phase of pll_clk shorter than its own
+          #(pll_period / 2.0);
+        end
+        restart_pll(phase);
+      end
+    join
+
+    // settled on the leg RATE selects, through the normal switch only
+    if (to_pll)
+      wait_core_period(pll_period, what);
+    else
+      expect_core_period(REF_PERIOD_NS, 20, what);
+    if (leg_now != target)
+      fail($sformatf("%s: l2_clk ended on %s", what, leg_now == LEG_PLL ? "pll_clk" : "ref_clk"));
+    check_handovers(handovers_before, to_pll && long_hold && was_on_pll ? 3 : 1, what);
+
+    switch_stop_restarts++;
+    switch_stop_level[to_pll][edge_count] = level;
+    if (errors != errors_before)
+      switch_stop_failures[to_pll][long_hold][edge_count]++;
+  endtask
+
+  task automatic test_switch_stop();
+    real phases [$];
+    int last_edge;
+    int stops;
+    int failed;
+    int failed_restarts;
+    // Every failing point is counted, so the run goes on past the printed errors
+    error_stop = SWITCH_STOP_ERROR_STOP;
+    for (int i = 0; i < SWITCH_STOP_PHASES; i++)
+      phases.push_back(0.75 + i * REF_PERIOD_NS / SWITCH_STOP_PHASES);
+    traffic(1'b1, 100, 50);
+    leg_check_on();
+`ifdef RATE_MUX_PROBES
+    leg_overlap_check = 1'b1;
+`endif
+
+    // length of each switch
+    measure_switch(1'b1);
+    measure_switch(1'b0);
+    last_edge = (switch_leg_edge[1] > switch_leg_edge[0] ? switch_leg_edge[1] : switch_leg_edge[0]) +
+                SWITCH_STOP_EXTRA_EDGES;
+    if (last_edge > SWITCH_STOP_MAX_EDGES || last_edge <= SWITCH_STOP_EXTRA_EDGES)
+      last_edge = SWITCH_STOP_MAX_EDGES;
+
+    // every edge of both switches, held long and briefly, restarted across a ref_clk period
+    for (int e = 1; e <= last_edge; e++) begin
+      for (int hold = 1; hold >= 0; hold--)
+        foreach (phases[i]) begin
+          switch_stop_point(1'b1, e, 1'(hold), phases[i]);
+          switch_stop_point(1'b0, e, 1'(hold), phases[i]);
+        end
+      stops += 2;
+    end
+
+    // failing stop points
+    for (int to_pll = 1; to_pll >= 0; to_pll--)
+      for (int hold = 1; hold >= 0; hold--)
+        for (int e = 1; e <= last_edge; e++) begin
+          failed = switch_stop_failures[to_pll][hold][e];
+          failed_restarts += failed;
+          if (failed > 0)
+            $display("switch to %s, stopped %s at edge %0d, held %s: %0d of %0d restarts failed",
+                     to_pll ? "pll_clk" : "ref_clk", switch_stop_level[to_pll][e] ? "high" : "low", e,
+                     hold ? "long" : "briefly", failed, phases.size());
+        end
+    quiesce();
+    $display("%0d of %0d restarts failed, shortest l2_clk phase %.3f ns", failed_restarts, switch_stop_restarts,
+             min_phase);
+    $display("switch stops: %0d stops, %0d restarts, %0d errors", stops, switch_stop_restarts, errors);
+  endtask
+
+  // ---------------------------------------------------------------------
   // Ring reset against the FIFOs
 
   // Distinct values, all 13 bits used
@@ -3171,10 +3385,32 @@ module tb_l2_data_tile;
       "registers": test_registers();
       "capture": test_capture();
       "pll_restart": test_pll_restart();
+      "switch_stop": test_switch_stop();
       "ring_reset_fifo": test_ring_reset_fifo();
       default: fail($sformatf("no run named %s", test_name));
     endcase
     finish_run();
   end
+
+  // Counters of the switch-stop run
+  // Every process takes its random seed in the order of the module, so these come after all others and
+  // leave the stimulus of the other runs as it was.
+  always @(posedge pll_clk or negedge pll_clk)
+    write_edges++;
+
+  always @(leg_now)
+    leg_change_edge = write_edges;
+
+`ifdef RATE_MUX_PROBES
+  always @(mux_ref_enable)
+    ref_enable_edge = write_edges;
+
+  always @(mux_pll_enable)
+    pll_enable_edge = write_edges;
+
+  always @(posedge mux_pll_leg)
+    if (leg_overlap_check && mux_ref_enable === 1'b1)
+      fail("pll_clk pulse passed the PLL leg while the ref_clk leg was open");
+`endif
 
 endmodule
