@@ -69,8 +69,8 @@ Status
 
 The RTL of release 1.0.1 stays frozen, so the defect is open and listed.
 ``make rate_switch_stop`` stays in the project as a failing test. It is left
-out of CI and of ``make signoff``, whose other steps it would not inform, and
-its result is reported beside them. The fix touches two flops of the top's
+out of CI. ``make signoff`` runs it after its steps as a listed miss and
+reports it, without counting it among the steps. The fix touches two flops of the top's
 rate mux and suits an ECO of the top.
 
 What was not run

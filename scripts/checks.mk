@@ -80,6 +80,11 @@ SIGNOFF_STEPS := \
 	"timing exceptions|$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case" \
 	"hand-off views|$(MAKE) --no-print-directory handoff handoff_check handoff_check_case"
 
+# Tests that fail on the released design, each an open defect with its run record. They run
+# after the steps and are reported, and their verdict does not change the target's.
+LISTED_MISSES := \
+	"pll_clk stopped in a switch|$(MAKE) --no-print-directory rate_switch_stop"
+
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
@@ -91,6 +96,12 @@ signoff:
 	else failed=$$((failed + 1)); verdict=FAIL; fi; \
 	echo "$$verdict  $$name ($$(( $$(date +%s) - start )) s)"; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)|^fail' $$log | tail -12 | sed 's/^/        /'; \
+	done; \
+	for step in $(LISTED_MISSES); do \
+	name=$${step%%|*}; command=$${step#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
+	if $$command > $$log 2>&1; then echo "pass  $$name (a listed miss, which now passes)"; \
+	else echo "miss  $$name (listed, log $$log)"; fi; \
+	grep -E '^switch stops|^[a-z_]+: FAIL' $$log | sed 's/^/        /'; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
