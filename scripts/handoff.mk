@@ -189,8 +189,10 @@ handoff_check_gds:
 # Each part must fail on a bad copy of one file of the set, with the verdict named: a sum that
 # no longer matches, the tile abstract blocked over its whole bounding square, the full-mode
 # constraints at slow with a smaller output budget, a tile model whose setup checks are all
-# zero, and the partition layout without the one instance of sg13g2_a21oi_2. The model case
-# needs the tile's own timing in full mode at slow, which is taken first.
+# zero, the partition layout without the one instance of sg13g2_a21oi_2, and the partition
+# layout with a second definition of sg13g2_a21oi_2, once renamed to sg13g2_a21oi_2$1 and once
+# under its own name. The model case needs the tile's own timing in full mode at slow, which
+# is taken first.
 HANDOFF_CASES := $(HANDOFF_CHECK)/cases
 
 # $(call handoff_must_fail,TARGET AND SETTINGS,NAME,VERDICT)
@@ -212,6 +214,10 @@ handoff_check_case:
 	@sed -f tests/cases/handoff/zero_setup.sed $(HANDOFF)/l2_data_tile_slow.lib > $(HANDOFF_CASES)/model/l2_data_tile_slow.lib
 	@$(GDS_TOOL) -zz -r tests/cases/handoff/drop_master.py -rd gds=$(HANDOFF)/l2_bank.gds -rd master=sg13g2_a21oi_2 \
 		-rd out=$(HANDOFF_CASES)/l2_bank.gds
+	@$(GDS_TOOL) -zz -r tests/cases/handoff/second_definition.py -rd gds=$(HANDOFF)/l2_bank.gds \
+		-rd master=sg13g2_a21oi_2 -rd out=$(HANDOFF_CASES)/l2_bank_renamed.gds
+	@$(GDS_TOOL) -zz -r tests/cases/handoff/second_definition.py -rd gds=$(HANDOFF)/l2_bank.gds \
+		-rd master=sg13g2_a21oi_2 -rd out=$(HANDOFF_CASES)/l2_bank_twice.gds -rd twice=1
 	@for pair in l2_data_tile.lef:l2_data_tile.lef model/l2_data_tile_slow.lib:l2_data_tile_slow.lib \
 	constraints/l2_data_tile/written/full_slow.sdc:constraints/l2_data_tile/written/full_slow.sdc; do \
 	if cmp -s $(HANDOFF_CASES)/$${pair%:*} $(HANDOFF)/$${pair#*:}; then \
@@ -226,4 +232,8 @@ handoff_check_case:
 	$(call handoff_must_fail,handoff_check_model HANDOFF_MODEL_DIR=$(HANDOFF_CASES)/model \
 		HANDOFF_CHECK_MODES=full HANDOFF_CHECK_RC=slow:max,model,^FAIL l2_data_tile model full slow input_setup); \
 	$(call handoff_must_fail,handoff_check_gds HANDOFF_BANK_GDS=$(HANDOFF_CASES)/l2_bank.gds,gds,^FAIL .*missing sg13g2_a21oi_2); \
+	$(call handoff_must_fail,handoff_check_gds \
+		HANDOFF_BANK_GDS=$(HANDOFF_CASES)/l2_bank_renamed.gds,gds_renamed,^FAIL .*(0 twice$(handoff_comma) 1 with a \$$ suffix): sg13g2_a21oi_2\$$1$$); \
+	$(call handoff_must_fail,handoff_check_gds \
+		HANDOFF_BANK_GDS=$(HANDOFF_CASES)/l2_bank_twice.gds,gds_twice,^FAIL .*(1 twice$(handoff_comma) 0 with a \$$ suffix): sg13g2_a21oi_2$$); \
 	exit $$failed

@@ -40,6 +40,105 @@ config.produce_inst_names = False
 
 layout = pya.Layout()
 layout.read(def_file, options)
+
+# one definition a name
+# The DEF reader copies a cell again as NAME$1 (and so on) when a second GDS file brings it: a kit
+# cell or via in the partition's layout, or an SRAM subcell in each SRAM. A copy equal to the
+# cell of the plain name gives its instances to that cell. The kit's two SRAM files define two
+# subcells apart (their boundary marker is on 189/4 in one and on 235/4 in the other), so a copy
+# that differs, or holds one that differs, keeps its own layout under a name of its own, after
+# the macro it stands in. All copies are compared before any instance moves, because every
+# change to the layout makes the next query rebuild its tree.
+copy_name = re.compile(r"(.+)\$\d+")
+originals = {}
+for cell in layout.each_cell():
+    match = copy_name.fullmatch(cell.name)
+    if match and layout.has_cell(match.group(1)):
+        originals[cell.cell_index()] = layout.cell(match.group(1)).cell_index()
+
+
+# Labels are compared by string and place, because the kit's SRAM files differ in text alignment.
+def labels(cell, layer):
+    texts = cell.shapes(layer).each(pya.Shapes.STexts)
+    return sorted((shape.text.string, str(shape.text.trans)) for shape in texts)
+
+
+def shape_difference(copy, original):
+    for layer in layout.layer_indexes():
+        if copy.shapes(layer).is_empty() and original.shapes(layer).is_empty():
+            continue
+        if not (pya.Region(copy.shapes(layer)) ^ pya.Region(original.shapes(layer))).is_empty():
+            return "shapes on %s" % layout.get_info(layer)
+        if labels(copy, layer) != labels(original, layer):
+            return "labels on %s" % layout.get_info(layer)
+    return None
+
+
+# A child copy that is merged counts as its original here.
+def instances(cell, kept):
+    arrays = []
+    for instance in cell.each_inst():
+        array = instance.cell_inst
+        if array.cell_index not in kept:
+            array.cell_index = originals.get(array.cell_index, array.cell_index)
+        arrays.append(str(array))
+    return sorted(arrays)
+
+
+kept = {}
+for copy_index, original_index in originals.items():
+    reason = shape_difference(layout.cell(copy_index), layout.cell(original_index))
+    if reason:
+        kept[copy_index] = reason
+grown = True
+while grown:
+    grown = False
+    for copy_index, original_index in originals.items():
+        if copy_index not in kept and \
+                instances(layout.cell(copy_index), kept) != instances(layout.cell(original_index), kept):
+            kept[copy_index] = "holds a cell that differs"
+            grown = True
+
+
+# The macro below the top cell that a cell stands in.
+def owner(cell):
+    while True:
+        parents = list(cell.each_parent_cell())
+        if not parents:
+            return None
+        parent = layout.cell(parents[0])
+        if parent.cell_index() == layout.top_cell().cell_index():
+            return cell
+        cell = parent
+
+
+renames = []
+for copy_index, reason in kept.items():
+    copy = layout.cell(copy_index)
+    base = copy_name.fullmatch(copy.name).group(1)
+    macro = owner(copy)
+    name = "%s_%s" % (copy_name.sub(r"\1", macro.name), base) if macro is not None else None
+    if name is None or layout.has_cell(name):
+        sys.stderr.write("merge_gds: no name of its own for %s (%s)\n" % (copy.name, reason))
+        sys.exit(1)
+    renames.append((copy_index, name, reason))
+merged = [index for index in originals if index not in kept]
+
+moved = [(parent.child_inst(), originals[index]) for index in merged
+         for parent in layout.cell(index).each_parent_inst()]
+for instance, original_index in moved:
+    instance.cell_index = original_index
+for copy_index, name, reason in renames:
+    print("merge_gds: %s kept apart as %s (%s)" % (layout.cell(copy_index).name, name, reason))
+    layout.rename_cell(copy_index, name)
+layout.delete_cells(merged)
+
+# no renamed cell left
+renamed = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
+if renamed:
+    sys.stderr.write("merge_gds: cell names with a $ suffix: %s\n" % " ".join(renamed[:20]))
+    sys.exit(1)
+
 top = layout.top_cell()
 
 # Every placed cell must have come from a GDS: a cell left with its LEF view alone would
@@ -49,7 +148,7 @@ missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top.cell_index():
         continue
-    if cell.is_empty() and cell.child_cells() == 0 and not empty_allowed.fullmatch(cell.name.split("$")[0]):
+    if cell.is_empty() and cell.child_cells() == 0 and not empty_allowed.fullmatch(cell.name):
         missing.append(cell.name)
 if missing:
     sys.stderr.write("merge_gds: cells without a layout: %s\n" % " ".join(sorted(missing)[:20]))
@@ -72,4 +171,6 @@ for info in list(layout.layer_infos()):
 save = pya.SaveLayoutOptions()
 save.gds2_write_timestamps = False
 layout.write(out, save)
-print("merge_gds: %s with %d cells, %d pin shapes on drawing datatypes" % (out, layout.cells(), copied))
+cells = sum(1 for cell in layout.each_cell())
+print("merge_gds: %s with %d cells, %d copies merged, %d kept apart, %d pin shapes on drawing datatypes"
+      % (out, cells, len(merged), len(renames), copied))
