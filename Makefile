@@ -1,5 +1,7 @@
 # L2 data-array tile build. 'make' alone prints the targets.
 
+.DEFAULT_GOAL := help
+
 DESIGN ?= l2_bank
 BUILD := build/$(DESIGN)
 FLOW_DIR := flow
