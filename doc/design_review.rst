@@ -281,3 +281,29 @@ test or a written analysis, as the last column says.
        exception hides a path within one clock in any mode.
      - ``make exception_endpoints`` and its case, *L2 data-array tile:
        timing exceptions*
+
+Cases of the late releases
+--------------------------
+
+Five more cases were worked through the plan for release 1.0.1 and for the
+late change of release 1.1. Each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - R17
+     - The stop detector's registers have no reset, so in the restart runs
+       from stale or random states the allow pin can fall at the first
+       ``ref_clk`` edge, and an assertion that it falls only after a 60 ns
+       stop fires.
+     - The assertion is armed for each detector register once a ``pll_clk``
+       level has cleared it, and the listed race is its one other exception.
+     - ``make rate_restart`` (every restart, rate switch and safe run on the
+       RTL) and ``make allow_assertion_case``, run record *l2_data_tile: PLL
+       leg allow pin asserted*. Without the arming the check fired in 18 of
+       24 random starts; with it, in none.
