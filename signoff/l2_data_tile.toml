@@ -65,6 +65,13 @@ from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.pll_enable", "u_rate_mux.pll_free"]
 reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value. A restart edge within about 0.5 ns of the 4th ref_clk edge of a low stop, with the pll_clk leg on, can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
 
+# Each mode now leaves its running leg's enable free, so the timer follows each enable into
+# the other leg's synchronizer, which the case values hid before.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rate_mux.pll_enable", "u_rate_mux.ref_enable"]
+reason = "each rate-mux leg's enable reaches the other leg through a two-flop synchronizer in that leg's clock (u_pll_on_ref_sync, u_ref_off_pll_sync), so a leg opens only after it has seen the other one shut"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_request_fifo.memory", "u_response_fifo.memory"]
