@@ -258,3 +258,5 @@ timing: $(TIMING_DB_$(TIMING_STAGE))
 include flow/l2_data_tile/top.mk
 include scripts/checks.mk
 include tools/equiv.mk
+include eco/eco.mk
+include tools/eco_equiv.mk

@@ -145,6 +145,51 @@ counts those with any ``uncorrectable`` bit. Both are 16 bits and stop at
 65,535. A core reset clears them, and so does a register write to each, whatever
 its data.
 
+Error row
+~~~~~~~~~
+
+Release 1.1 adds the read-only register ``ERROR_ROW`` at offset 0x03 of each
+bank window (``0x103 + 0x80*N``). It holds the row of the bank's latest mission
+read whose response carried an error, with a flag for each counter. Its reset
+value is 0.
+
+========= ================= =========================================================================================
+bits      field             meaning
+========= ================= =========================================================================================
+``[8:0]`` ``ROW``           row of the latest mission read answered with an error
+``[16]``  ``CORRECTED``     1: a response counted by ``CORRECTED`` has set ``ROW`` since that counter was cleared
+``[17]``  ``UNCORRECTABLE`` 1: a response counted by ``UNCORRECTABLE`` has set ``ROW`` since that counter was cleared
+others    -                 read 0
+========= ================= =========================================================================================
+
+``ROW`` and the flag are written at the edge that presents the response (``E4``
+for a read accepted at ``E0``), and the counter counts the same response one
+edge later, at ``E5``. A flag can therefore be 1 for one cycle before its count
+moves. Of two errors, in successive cycles or apart, the later one sets ``ROW``,
+while the flags accumulate. For example, a corrected error followed by an
+uncorrectable one leaves both flags at 1 and ``ROW`` at the second row.
+
+A write to ``CORRECTED`` clears the ``CORRECTED`` flag at the same edge as the
+counter, and a write to ``UNCORRECTABLE`` clears the ``UNCORRECTABLE`` flag.
+When the clear reaches the bank at the edge that sets the flag (``E4``), the set
+wins, so the flag stays 1 and the counter counts the response from 0 at ``E5``.
+When the clear reaches the bank at ``E5``, both the flag and the counter are
+cleared. A flag is thus 1 exactly when its counter is not 0, except in the cycle
+between the two edges. A clear never changes ``ROW``. A write to ``ERROR_ROW``
+is answered ``OK`` and has no effect, and it clears neither counter.
+
+BIST reads carry no error flags and never change ``ERROR_ROW``. No mission read
+is accepted while BIST owns the bank, so the register holds its value through a
+program. A mission read accepted before the takeover is answered before the bank
+is taken and updates it as usual.
+
+The tile reads ``ERROR_ROW`` as two 16-bit halves in successive cycles, as for
+``STATUS``, so ``ROW`` and the flags may come from two different cycles. The
+value is exact when no mission read response is in flight. A core reset clears
+the register and a ring reset leaves it unchanged. Scan shifting loads it like
+every other register on a chain, so after scan test it is undefined until a
+core reset.
+
 Memory BIST
 -----------
 
@@ -321,6 +366,7 @@ offset     name               access fields
 0x00       ``STATUS``         RO     ``[0]`` owned by BIST, ``[1]`` fail, ``[2]`` overflow, ``[5:3]`` log entries
 0x01       ``CORRECTED``      RW     ``[15:0]`` count; a write clears it
 0x02       ``UNCORRECTABLE``  RW     ``[15:0]`` count; a write clears it
+0x03       ``ERROR_ROW``      RO     ``[8:0]`` ROW, ``[16]`` CORRECTED, ``[17]`` UNCORRECTABLE
 0x04       ``MISR_LOW``       RO     ``misr[31:0]``
 0x05       ``MISR_HIGH``      RO     ``misr[63:32]``
 0x10+16e   ``LOG[e]``         RO     ``[8:0]`` row, ``[19:16]`` element index, for entry ``e``
