@@ -5,6 +5,11 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-# TopMetal1 carries only the supply straps, which would hide the routing below.
-save_image -width $::env(PICTURE_WIDTH) -display_option {Layers/TopMetal1 false} \
+# TopMetal1 carries only the supply straps, which would hide the routing below. A picture of a
+# region gives its corners in um.
+set area {}
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+    set area [list -area $::env(PICTURE_AREA)]
+}
+save_image -width $::env(PICTURE_WIDTH) {*}$area -display_option {Layers/TopMetal1 false} \
     -display_option {Instances/Physical/* false} $::env(PICTURE)
