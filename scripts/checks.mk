@@ -59,9 +59,10 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Sign-off of both levels from a clean checkout: each level rebuilt to GDS, the sign-off
+# Sign-off of release 1.0.1 from a clean checkout: each level rebuilt to GDS, the sign-off
 # command on it, then the project's own checks. Every step runs, and the target fails if any
-# step failed, so a miss is reported with the rest.
+# step failed, so a miss is reported with the rest. make signoff runs the same for release 1.1,
+# whose levels are the released ones changed by ECO (ECO_SIGNOFF_STEPS).
 SIGNOFF_OUT := build/signoff_steps
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
@@ -85,11 +86,9 @@ SIGNOFF_STEPS := \
 LISTED_MISSES := \
 	"pll_clk stopped in a switch|$(MAKE) --no-print-directory rate_switch_stop"
 
-.PHONY: signoff
-signoff: SHELL := /bin/bash
-signoff:
-	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+# The steps of a sign-off and its listed misses: $(call signoff_steps,STEPS)
+signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	for step in $(1); do \
 	name=$${step%%|*}; command=$${step#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
 	start=$$(date +%s); \
 	if $$command > $$log 2>&1; then passed=$$((passed + 1)); verdict=pass; \
@@ -105,6 +104,84 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+.PHONY: signoff signoff_1_0_1
+signoff_1_0_1: SHELL := /bin/bash
+signoff_1_0_1:
+	@$(call signoff_steps,$(SIGNOFF_STEPS))
+
+signoff: SHELL := /bin/bash
+signoff:
+	@$(call signoff_steps,$(ECO_SIGNOFF_STEPS))
+
+# Release 1.1: the released layouts of 1.0.1 are built, sign-off's extraction of each is taken,
+# and the ECO of each level runs on them. The partition's ECO is signed off whole before the
+# tile's, and the project's checks then run on the changed layouts and patched sources.
+ECO_SIGNOFF_STEPS := \
+	"partition layout|$(MAKE) --no-print-directory DESIGN=l2_bank all" \
+	"partition extraction|signoff run signoff/l2_bank.toml --only slack -j 8 --out build/signoff/l2_bank" \
+	"partition ECO|$(MAKE) --no-print-directory eco_source eco_synth eco_bank eco_bank_views lef_pins_case" \
+	"partition ECO sign-off|signoff run signoff/l2_bank_eco.toml -j 8 $(SIGNOFF_ARGS)" \
+	"tile layout|$(MAKE) --no-print-directory DESIGN=l2_data_tile all" \
+	"tile extraction|signoff run signoff/l2_data_tile.toml --only slack -j 8 --out build/signoff/l2_data_tile" \
+	"tile ECO|$(MAKE) --no-print-directory eco_tile eco_equiv eco_equiv_case" \
+	"tile ECO sign-off|signoff run signoff/l2_data_tile_eco.toml -j 8 $(SIGNOFF_ARGS)" \
+	"partition clock tree|$(MAKE) --no-print-directory eco_clock_checks" \
+	"tile checks|$(MAKE) --no-print-directory eco_tile_checks" \
+	"tile check cases|$(MAKE) --no-print-directory eco_tile_check_cases" \
+	"scan flush|$(MAKE) --no-print-directory eco_scan_flush" \
+	"scan capture|$(MAKE) --no-print-directory eco_scan_capture" \
+	"rate mux restarts|$(MAKE) --no-print-directory eco_rate_restart rate_restart_case allow_assertion_case" \
+	"four-state reset|$(MAKE) --no-print-directory eco_reset_x" \
+	"timing exceptions|$(MAKE) --no-print-directory eco_exception_endpoints" \
+	"hand-off views|$(MAKE) --no-print-directory eco_handoff"
+
+# The project's checks on the changed layouts
+ECO_CLOCK_VARIABLES = CHECK_CLOCK_DEF=build/eco/l2_bank/layout/l2_bank.def CHECK_CLOCK_SPEF=build/eco/l2_bank/layout/l2_bank.spef
+ECO_TILE_VARIABLES = TOP_OUT=build/signoff/l2_data_tile_eco BANK_OUT=build/signoff/l2_bank_eco \
+	TILE_DEF=build/eco/l2_data_tile/layout/l2_data_tile.def BANK_DEF=build/eco/l2_bank/layout/l2_bank.def \
+	BANK_LEF=build/eco/l2_bank/views/l2_bank.lef
+ECO_SCAN_VARIABLES = SCAN_STAGE=eco SCAN_TOP_DB=build/eco/l2_data_tile/layout/l2_data_tile.odb \
+	SCAN_TOP_NETLIST=build/eco/l2_data_tile/layout/l2_data_tile.v SCAN_TOP_SPEF=build/eco/l2_data_tile/layout/l2_data_tile.spef \
+	SCAN_BANK_CHAINS=build/eco/l2_bank/layout/chains.txt SCAN_BANK_NETLIST=build/eco/l2_bank/layout/l2_bank.v \
+	SCAN_BANK_DB=build/eco/l2_bank/layout/l2_bank.odb SCAN_BANK_SPEF=build/eco/l2_bank/layout/l2_bank.spef \
+	SCAN_BANK_LIB=build/eco/l2_bank/views/l2_bank_slow.lib SCAN_MODEL="$(addprefix build/eco/src/,$(SCAN_MODEL))"
+ECO_EXCEPTION_VARIABLES = EXCEPTIONS_OUT=build/exception_endpoints_eco \
+	EXCEPTIONS_TILE_DB=build/eco/l2_data_tile/layout/l2_data_tile.odb EXCEPTIONS_TILE_SPEF=build/eco/l2_data_tile/layout/l2_data_tile.spef \
+	EXCEPTIONS_BANK_LIB=build/eco/l2_bank/views/l2_bank_slow.lib EXCEPTIONS_BANK_DB=build/eco/l2_bank/layout/l2_bank.odb \
+	EXCEPTIONS_BANK_SPEF=build/eco/l2_bank/layout/l2_bank.spef
+
+.PHONY: eco_clock_checks eco_tile_checks eco_tile_check_cases eco_scan_flush eco_scan_capture eco_exception_endpoints
+eco_clock_checks:
+	@$(MAKE) --no-print-directory DESIGN=l2_bank check_clock check_clock_case $(ECO_CLOCK_VARIABLES)
+
+eco_tile_checks:
+	@$(MAKE) --no-print-directory DESIGN=l2_data_tile tile_checks $(ECO_TILE_VARIABLES)
+
+eco_tile_check_cases:
+	@$(MAKE) --no-print-directory DESIGN=l2_data_tile flat_timing_case clock_skew_case channel_width_case \
+	partition_utilization_case scan_enable_delay_case $(ECO_TILE_VARIABLES)
+
+eco_scan_flush:
+	@$(MAKE) --no-print-directory scan_flush scan_flush_cases scan_settle scan_settle_case $(ECO_SCAN_VARIABLES)
+
+eco_scan_capture:
+	@$(MAKE) --no-print-directory scan_capture scan_capture_case $(ECO_SCAN_VARIABLES)
+
+eco_exception_endpoints:
+	@$(MAKE) --no-print-directory exception_endpoints exception_endpoints_case $(ECO_EXCEPTION_VARIABLES)
+
+# The RTL runs on the patched sources, in folders of their own. The cases stand as they are,
+# since they test the checks on the released rate mux, which the change leaves as it is.
+.PHONY: eco_rate_restart eco_reset_x
+eco_rate_restart:
+	@$(MAKE) --no-print-directory eco_source
+	@$(MAKE) --no-print-directory rate_restart RATE_RESTART=build/rate_restart_eco \
+	TILE_RTL="$(addprefix build/eco/src/,$(TILE_RTL))" BENCH_FILES="$(addprefix build/eco/src/,$(BENCH_FILES))"
+
+eco_reset_x:
+	@$(MAKE) --no-print-directory eco_source
+	@$(MAKE) --no-print-directory reset_x RESET_X=build/reset_x_eco TILE_RTL="$(addprefix build/eco/src/,$(TILE_RTL))"
 
 # PLL starts and restarts at swept phases of ref_clk, on the RTL: from a rate mux forced to a stale
 # state with pll_clk held low and held high, from random starts of the tile for three seeds, and in
@@ -220,3 +297,15 @@ rate_mux_window:
 	SDC=constraints/l2_data_tile/full.sdc SPEF=build/l2_data_tile/final/l2_data_tile.spef \
 	$(call layout,scripts/rate_mux_window.tcl,build/rate_mux_window/window.log)
 	@grep -e '^===' -e 'data arrival' -e '^Delay =' build/rate_mux_window/window.log
+
+# Pictures of the region that each level's ECO changed, from its list of added cells.
+.PHONY: eco_pictures
+ECO_PICTURE_LEFS_l2_bank = $(TECH_LEF) $(CELL_LEF) $(call macro_lefs,$(MACROS_l2_bank))
+ECO_PICTURE_LEFS_l2_data_tile = $(TECH_LEF) $(CELL_LEF) $(abspath build/eco/l2_bank/views/l2_bank.lef)
+eco_pictures: SHELL := /bin/bash
+eco_pictures:
+	@for level in l2_bank l2_data_tile; do folder=build/eco/$$level/layout; \
+	area=$$(python3 scripts/eco_region.py $$folder/$$level.def $$folder/eco_changes.txt 15) || exit 1; \
+	lefs="$(ECO_PICTURE_LEFS_l2_bank)"; [ $$level = l2_data_tile ] && lefs="$(ECO_PICTURE_LEFS_l2_data_tile)"; \
+	DEF=$$folder/$$level.def LEF_FILES="$$lefs" PICTURE=$$folder/$${level}_eco.png PICTURE_WIDTH=800 PICTURE_AREA="$$area" \
+	$(call picture,flow/lib/picture.tcl,$$folder/picture.log); echo "picture $$folder/$${level}_eco.png of $$area um"; done

@@ -2,28 +2,40 @@
 
 HANDOFF ?= build/handoff
 HANDOFF_WORK ?= build/handoff_work
+HANDOFF_RELEASE ?= 1.0.1
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_LEVELS := l2_bank l2_data_tile
 HANDOFF_MODES := full safe shift
 HANDOFF_CORNERS := slow typ fast
-HANDOFF_BANK_VIEWS := build/l2_bank/views
+HANDOFF_BANK_VIEWS ?= build/l2_bank/views
+
+# layouts of the set
+# Each level's database, netlist, GDS and extraction come from its layout folder, and any one
+# of them can be given alone as HANDOFF_<level>.<kind> (HANDOFF_l2_bank.gds).
+HANDOFF_LAYOUT_l2_bank ?= build/l2_bank/final
+HANDOFF_LAYOUT_l2_data_tile ?= build/l2_data_tile/final
+handoff_layout = $(or $(HANDOFF_$(1).$(2)),$(HANDOFF_LAYOUT_$(1))/$(1).$(2))
 
 # Each corner is timed with its own extraction: slow with max RC, typical with the flow's
 # nominal extraction and fast with min RC.
 HANDOFF_RC := slow:max typ:nom fast:min
 
-HANDOFF_STAGES := $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,synth floorplan grid place cts grt route final,\
+HANDOFF_STAGES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,synth floorplan grid place cts grt route final,\
 	build/$(level)/$(stage)/inputs.md5)) $(HANDOFF_BANK_VIEWS)/inputs.md5
 
-# Copies of each level's final stage and of the partition views, with the input sums that
-# the flow recorded for them, so that a stage rerun meanwhile cannot mix two layouts.
+# Copies of each level's layout and of the partition views, with the input sums that the
+# flow recorded for them, so that a stage rerun meanwhile cannot mix two layouts.
 HANDOFF_SOURCE := $(HANDOFF_WORK)/source
-HANDOFF_RECORDS := build/l2_data_tile/final/inputs.md5 build/l2_data_tile/floorplan/inputs.md5 \
+HANDOFF_RECORDS ?= build/l2_data_tile/final/inputs.md5 build/l2_data_tile/floorplan/inputs.md5 \
 	build/l2_bank/final/inputs.md5 $(HANDOFF_BANK_VIEWS)/inputs.md5
-HANDOFF_COPIED := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb v gds spef,build/$(level)/final/$(level).$(kind))) \
+HANDOFF_COPIED := $(foreach level,$(HANDOFF_LEVELS),$(foreach kind,odb v gds spef,$(call handoff_layout,$(level),$(kind)))) \
 	build/l2_data_tile/pin_order.csv $(HANDOFF_BANK_VIEWS)/l2_bank.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BANK_VIEWS)/l2_bank_$(corner).lib)
 handoff_record = $(HANDOFF_SOURCE)/$(subst /,.,$(patsubst build/%,%,$(1)))
+
+# A stage that keeps no record of its inputs is guarded by the times of its outputs instead.
+# Each FILE:SOURCE pair fails the set if FILE is older than SOURCE.
+HANDOFF_NEWER ?=
 
 # One level at one corner, from the copy of its final database, with the partition views of
 # the set: $(call handoff_session,LEVEL,CORNER,RC)
@@ -43,8 +55,12 @@ handoff:
 
 # copies of the build
 	@for file in $(HANDOFF_COPIED); do record=$$(dirname $$file)/inputs.md5; \
+	if [ ! -e $$file ]; then echo "$$file is missing"; exit 1; fi; \
 	if [ -e $$record ] && [ $$record -nt $$file ]; then \
 	echo "$$file is older than the inputs of its stage, which is being rerun"; exit 1; fi; done
+	@for pair in $(HANDOFF_NEWER); do file=$${pair%:*}; source=$${pair#*:}; \
+	if [ ! -e $$file ] || [ ! -e $$source ]; then echo "$$file or $$source is missing"; exit 1; fi; \
+	if [ $$source -nt $$file ]; then echo "$$file is older than $$source, which it is built from"; exit 1; fi; done
 	@for record in $(HANDOFF_RECORDS); do cp $$record $(HANDOFF_SOURCE)/$$(echo $${record#build/} | tr / .) || exit 1; done
 	@cp $(HANDOFF_COPIED) $(HANDOFF_SOURCE)/
 	@for record in $(HANDOFF_RECORDS); do if ! cmp -s $$record $(HANDOFF_SOURCE)/$$(echo $${record#build/} | tr / .); then \
@@ -91,7 +107,8 @@ handoff:
 	@python3 $(HANDOFF_SCRIPTS)/pin_order_table.py --csv $(HANDOFF)/pin_order.csv --output $(HANDOFF)/pin_order.rst
 	@cp -r runs $(HANDOFF)/runs
 	@python3 $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --library $(FLOW_DIR)/lib/common.tcl \
-		--stages $(HANDOFF_STAGES)
+		--release $(HANDOFF_RELEASE) --stages $(HANDOFF_STAGES) \
+		$(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO)) $(if $(HANDOFF_CHAINS),--chains $(HANDOFF_CHAINS))
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off set: $$(grep -c . $(HANDOFF)/SHA256SUMS) files, $$(du -sh $(HANDOFF) | cut -f1)"
 
@@ -113,13 +130,17 @@ handoff_check:
 	echo "handoff_check: $$failed of $(words $(HANDOFF_CHECK_PARTS)) parts failed"; [ $$failed -eq 0 ]
 
 # The set against its sums, and the partition views, abstract and extraction that it holds
-# against those that the tile and the partition views were built from.
+# against those that the tile and the partition views were built from. Each agreement is
+# FILE=RECORD:INPUT, and the record is read from its copy in the work folder.
+HANDOFF_AGREE ?= l2_bank_slow.lib=build/l2_data_tile/final/inputs.md5:$(HANDOFF_BANK_VIEWS)/l2_bank_slow.lib \
+	l2_bank_fast.lib=build/l2_data_tile/final/inputs.md5:$(HANDOFF_BANK_VIEWS)/l2_bank_fast.lib \
+	l2_bank.lef=build/l2_data_tile/floorplan/inputs.md5:$(HANDOFF_BANK_VIEWS)/l2_bank.lef \
+	l2_bank_nom.spef=$(HANDOFF_BANK_VIEWS)/inputs.md5:$(call handoff_layout,l2_bank,spef)
+handoff_agree = --agree $(word 1,$(subst =, ,$(1)))=$(call handoff_record,$(word 1,$(subst :, ,$(word 2,$(subst =, ,$(1)))))):$(word 2,$(subst :, ,$(1)))
+
 handoff_check_set:
 	@python3 $(HANDOFF_SCRIPTS)/check_set.py --handoff $(HANDOFF) \
-		--agree l2_bank_slow.lib=$(call handoff_record,build/l2_data_tile/final/inputs.md5):$(HANDOFF_BANK_VIEWS)/l2_bank_slow.lib \
-		--agree l2_bank_fast.lib=$(call handoff_record,build/l2_data_tile/final/inputs.md5):$(HANDOFF_BANK_VIEWS)/l2_bank_fast.lib \
-		--agree l2_bank.lef=$(call handoff_record,build/l2_data_tile/floorplan/inputs.md5):$(HANDOFF_BANK_VIEWS)/l2_bank.lef \
-		--agree l2_bank_nom.spef=$(call handoff_record,$(HANDOFF_BANK_VIEWS)/inputs.md5):build/l2_bank/final/l2_bank.spef
+		$(foreach entry,$(HANDOFF_AGREE),$(call handoff_agree,$(entry)))
 
 # abstracts and timing models, each level's in one session with its netlist
 HANDOFF_TILE_LEF ?= $(HANDOFF)/l2_data_tile.lef

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes MANIFEST.rst of the hand-off set: the commit it was collected at, whether the stages that built it are current, and what each file is."""
+"""Writes MANIFEST.rst of the hand-off set: the release and commit it was collected at, whether the stages that built it are current, the ECO of each level that was changed by one, and what each file is."""
 
 import argparse
 import hashlib
@@ -82,11 +82,147 @@ def size(count):
     return f"{count / 1e6:,.1f} MB" if count >= 1e5 else f"{count / 1e3:,.1f} kB"
 
 
+def literals(names):
+    return textwrap.wrap(", ".join(f"``{name}``" for name in names) + ".", width=96,
+                         break_on_hyphens=False, break_long_words=False)
+
+
+SUMMARY_KEYS = ("cells_added", "nets_rerouted", "router_markers", "wiring_faults", "antenna_violations")
+CHANGE_FIELDS = {"added": 3, "rerouted": 2, "moved_pin": 2, "decode": 3}
+
+
+def read_eco(level, folder, start):
+    changes = {"added": [], "rerouted": [], "moved_pin": [], "stitched": [], "decode": []}
+    changes_path = os.path.join(folder, "eco_changes.txt")
+    if not os.path.isfile(changes_path):
+        sys.exit(f"manifest: no {changes_path}")
+    with open(changes_path) as lines:
+        for number, line in enumerate(lines, 1):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "stitched" and len(fields) == 5 and fields[2:4] == ["ahead", "of"]:
+                changes["stitched"].append((fields[1], fields[4]))
+            elif CHANGE_FIELDS.get(fields[0]) == len(fields):
+                changes[fields[0]].append(fields[1:] if len(fields) > 2 else fields[1])
+            else:
+                sys.exit(f"manifest: {changes_path}:{number}: unknown record: {line.strip()}")
+
+    summary = {}
+    summary_path = os.path.join(folder, "route_summary.txt")
+    if not os.path.isfile(summary_path):
+        sys.exit(f"manifest: no {summary_path}")
+    with open(summary_path) as lines:
+        for line in lines:
+            found = re.fullmatch(r"(\w+) (\d+)", line.strip())
+            if not found:
+                sys.exit(f"manifest: {summary_path}: unknown line: {line.strip()}")
+            summary[found.group(1)] = int(found.group(2))
+    missing = [key for key in SUMMARY_KEYS if key not in summary]
+    if missing:
+        sys.exit(f"manifest: {summary_path} gives no {', '.join(missing)}")
+
+    # The two records are written at the end of the same stage, so their counts must agree.
+    for key, kind in (("cells_added", "added"), ("nets_rerouted", "rerouted")):
+        if summary[key] != len(changes[kind]):
+            sys.exit(f"manifest: {summary_path} gives {key} {summary[key]}, "
+                     f"{changes_path} lists {len(changes[kind])}")
+
+    start_sum = None
+    record = os.path.join(folder, "inputs.md5")
+    if os.path.isfile(record):
+        with open(record) as inputs:
+            for line in inputs:
+                value, path = line.split(maxsplit=1)
+                if path.strip() == start:
+                    start_sum = value
+    if start_sum is None:
+        sys.exit(f"manifest: {record} does not name the start database {start}")
+    return {"level": level, "folder": folder, "start": start, "start_sum": start_sum,
+            "changes": changes, "summary": summary}
+
+
+def chain_lengths(path):
+    chains = {}
+    if not os.path.isfile(path):
+        sys.exit(f"manifest: no {path}")
+    with open(path) as lines:
+        for line in lines:
+            if not line.startswith("chain "):
+                continue
+            found = re.fullmatch(r"chain (\d+) (\S+) (\S+) (\d+)", line.strip())
+            if not found:
+                sys.exit(f"manifest: {path}: unknown chain line: {line.strip()}")
+            chains[int(found.group(1))] = (found.group(2), found.group(3), int(found.group(4)))
+    if not chains:
+        sys.exit(f"manifest: no chain in {path}")
+    return chains
+
+
+def eco_section(ecos, chains):
+    lines = ["", "Engineering change", "------------------", ""]
+    text = ("Each level of this set was changed by ECO on its released routed database rather than "
+            "rebuilt by the flow. The table gives that start database with the sum that the ECO "
+            "recorded for it. The figures and lists below are the ECO's own records "
+            "(``eco_changes.txt`` and ``route_summary.txt`` in its layout folder).")
+    lines += textwrap.wrap(text, width=96, break_on_hyphens=False) + [""]
+    rows = [(eco["level"], f"``{eco['start']}`` ({eco['start_sum'][:8]})",
+             *(str(eco["summary"][key]) for key in SUMMARY_KEYS[:2]), str(len(eco["changes"]["moved_pin"])),
+             *(str(eco["summary"][key]) for key in SUMMARY_KEYS[2:])) for eco in ecos]
+    lines += table(("level", "start database", "cells added", "nets rerouted", "pins moved",
+                    "router markers", "wiring faults", "antenna violations"), rows)
+
+    for eco in ecos:
+        level, changes = eco["level"], eco["changes"]
+        heading = f"ECO of {level}"
+        lines += ["", heading, "~" * len(heading), ""]
+        lines += [f"Cells added ({len(changes['added'])}):", ""]
+        lines += table(("instance", "master"), [(f"``{name}``", f"``{master}``") for name, master in changes["added"]])
+        lines += ["", f"Nets rerouted ({len(changes['rerouted'])}):", ""]
+        lines += literals(changes["rerouted"])
+        if changes["moved_pin"]:
+            lines += ["", f"Pins of existing cells moved to another net ({len(changes['moved_pin'])}):", ""]
+            lines += literals(changes["moved_pin"])
+        for name, polarity in changes["decode"]:
+            lines += ["", f"The decode that the ECO changed is net ``{name}``, in {polarity} polarity."]
+
+        if level not in chains:
+            continue
+        released_path, changed_path = chains[level]
+        released, changed = chain_lengths(released_path), chain_lengths(changed_path)
+        rows = []
+        for number in sorted(set(released) | set(changed)):
+            before, after = released.get(number), changed.get(number)
+            if before and after and before[2] == after[2]:
+                continue
+            ports = before or after
+            rows.append((str(number), f"``{ports[0]}``", f"``{ports[1]}``",
+                         str(before[2]) if before else "none", str(after[2]) if after else "none",
+                         f"{(after[2] if after else 0) - (before[2] if before else 0):+d}"))
+        growth = sum(length for _, _, length in changed.values()) - sum(length for _, _, length in released.values())
+        text = (f"The scan chains of {level} are compared as placed in the release "
+                f"(``{released_path}``) and after the ECO (``{changed_path}``). {len(rows)} of "
+                f"{len(set(released) | set(changed))} chains changed length, by {growth:+d} flops in all, "
+                f"and the ECO stitched {len(changes['stitched'])} registers.")
+        lines += [""] + textwrap.wrap(text, width=96, break_on_hyphens=False) + [""]
+        if rows:
+            lines += table(("chain", "scan in", "scan out", "released", "after ECO", "change"), rows) + [""]
+        if changes["stitched"]:
+            lines += table(("register stitched", "ahead of"),
+                           [(f"``{register}``", f"``{follower}``") for register, follower in changes["stitched"]])
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--handoff", required=True)
     parser.add_argument("--library", required=True, help="flow library that holds capacitance_scale")
     parser.add_argument("--stages", nargs="+", required=True, help="inputs.md5 of each stage that built the set")
+    parser.add_argument("--release", required=True)
+    parser.add_argument("--eco", nargs="+", default=[], metavar="LEVEL=FOLDER:START",
+                        help="a level changed by ECO, its layout folder and its start database")
+    parser.add_argument("--chains", nargs="+", default=[], metavar="LEVEL=RELEASED:CHANGED",
+                        help="the scan chain files of a level before and after its ECO")
     arguments = parser.parse_args()
     scales = {corner: corner_scale(arguments.library, corner) for corner in ("slow", "typ", "fast")}
 
@@ -123,23 +259,40 @@ def main():
         total = sum(os.path.getsize(os.path.join(arguments.handoff, path)) for path in paths)
         file_rows.append((f"``{folder}``", size(total), f"the run records, their table and the figures of the last whole runs ({len(paths)} files)"))
 
-    summary = (f"The set was collected at commit ``{commit}`` with {tree}. It holds the latest build of "
-               "each level, so a layout can be older than that commit: the table below says for each stage "
+    ecos = []
+    for entry in arguments.eco:
+        level, place = entry.split("=", 1)
+        folder, start = place.split(":", 1)
+        ecos.append(read_eco(level, folder, start))
+    chains = {}
+    for entry in arguments.chains:
+        level, pair = entry.split("=", 1)
+        chains[level] = tuple(pair.split(":", 1))
+
+    content = ("It holds the latest build of each level" if not ecos else
+               "It holds each level as changed by ECO on its released routed database")
+    summary = (f"The set of release {arguments.release} was collected at commit ``{commit}`` with {tree}. "
+               f"{content}, so a layout can be older than that commit: the table below says for each stage "
                "whether the inputs that it recorded when it last ran still match the tree. "
                "``SHA256SUMS`` holds the sum of every other file of the set.")
+    title = f"L2 data-array tile: hand-off set of release {arguments.release}"
     lines = [".. Generated by scripts/handoff/manifest.py (make handoff); do not edit.", "",
-             "L2 data-array tile: hand-off set", "================================", ""]
+             title, "=" * len(title), ""]
     lines += textwrap.wrap(summary, width=96, break_on_hyphens=False)
     lines += ["", "Stages", "------", ""]
     lines += table(("stage", "inputs match the tree"), stage_rows)
-    lines += ["", f"{len(stage_rows) - stale} of {len(stage_rows)} stages match.", "",
-              "Files", "-----", ""]
+    lines += ["", f"{len(stage_rows) - stale} of {len(stage_rows)} stages match."]
+    if ecos:
+        lines += eco_section(ecos, chains)
+    lines += ["", "Files", "-----", ""]
     lines += table(("file", "size", "content"), file_rows)
     lines.append("")
     with open(os.path.join(arguments.handoff, "MANIFEST.rst"), "w") as output:
         output.write("\n".join(lines))
-    print(f"manifest: {len(file_rows)} entries, commit {commit[:12]}, {len(status)} changed files, "
-          f"{stale} of {len(stage_rows)} stages not current")
+    print(f"manifest: release {arguments.release}, {len(file_rows)} entries, commit {commit[:12]}, "
+          f"{len(status)} changed files, {stale} of {len(stage_rows)} stages not current"
+          + "".join(f", ECO of {eco['level']} ({eco['summary']['cells_added']} cells added, "
+                    f"{eco['summary']['nets_rerouted']} nets rerouted)" for eco in ecos))
 
 
 if __name__ == "__main__":
