@@ -14,6 +14,21 @@ l2_bank,setup_slack_ns,0.527832
 l2_bank,synth_cells,10804
 l2_bank,timed_endpoints,21432
 l2_bank,wire_length_um,1.84631e+06
+l2_bank_eco,bench_l2_clk_min_phase_ns,4.348
+l2_bank_eco,bench_read_latency_cycles,4
+l2_bank_eco,bench_tile_gbps,14.719
+l2_bank_eco,cell_area_um2,364417
+l2_bank_eco,core_area_um2,1.96576e+06
+l2_bank_eco,die_area_um2,1.99062e+06
+l2_bank_eco,excepted_endpoints,0
+l2_bank_eco,exceptions,5
+l2_bank_eco,hold_slack_ns,0.065335
+l2_bank_eco,period_ns,8.696
+l2_bank_eco,power_mw,29.1924
+l2_bank_eco,setup_slack_ns,0.496933
+l2_bank_eco,synth_cells,10903
+l2_bank_eco,timed_endpoints,21531
+l2_bank_eco,wire_length_um,1.8565e+06
 l2_data_tile,bench_l2_clk_min_phase_ns,4.348
 l2_data_tile,bench_read_latency_cycles,4
 l2_data_tile,bench_tile_gbps,14.719
@@ -30,3 +45,19 @@ l2_data_tile,setup_slack_ns,0.312545
 l2_data_tile,synth_cells,4608
 l2_data_tile,timed_endpoints,15356
 l2_data_tile,wire_length_um,1.22753e+06
+l2_data_tile_eco,bench_l2_clk_min_phase_ns,4.348
+l2_data_tile_eco,bench_read_latency_cycles,4
+l2_data_tile_eco,bench_tile_gbps,14.719
+l2_data_tile_eco,cell_area_um2,143826
+l2_data_tile_eco,core_area_um2,1.82556e+07
+l2_data_tile_eco,die_area_um2,1.84391e+07
+l2_data_tile_eco,excepted_endpoints,5398
+l2_data_tile_eco,exceptions,36
+l2_data_tile_eco,hold_slack_ns,0.077291
+l2_data_tile_eco,max_delays_ns,8
+l2_data_tile_eco,period_ns,8.696
+l2_data_tile_eco,power_mw,123.529
+l2_data_tile_eco,setup_slack_ns,0.309962
+l2_data_tile_eco,synth_cells,4603
+l2_data_tile_eco,timed_endpoints,15356
+l2_data_tile_eco,wire_length_um,1.22782e+06
