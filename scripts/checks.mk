@@ -89,7 +89,7 @@ LISTED_MISSES := \
 # The steps of a sign-off and its listed misses: $(call signoff_steps,STEPS)
 signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	for step in $(1); do \
-	name=$${step%%|*}; command=$${step#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
+	name=$${step%%|*}; command=$${step\#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
 	start=$$(date +%s); \
 	if $$command > $$log 2>&1; then passed=$$((passed + 1)); verdict=pass; \
 	else failed=$$((failed + 1)); verdict=FAIL; fi; \
@@ -97,7 +97,7 @@ signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)|^fail' $$log | tail -12 | sed 's/^/        /'; \
 	done; \
 	for step in $(LISTED_MISSES); do \
-	name=$${step%%|*}; command=$${step#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
+	name=$${step%%|*}; command=$${step\#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
 	if $$command > $$log 2>&1; then echo "pass  $$name (a listed miss, which now passes)"; \
 	else echo "miss  $$name (listed, log $$log)"; fi; \
 	grep -E '^switch stops|^[a-z_]+: FAIL' $$log | sed 's/^/        /'; \
