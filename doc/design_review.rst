@@ -296,6 +296,40 @@ late change of release 1.1. Each names the test or run that covers it.
      - failing case
      - fix
      - covered by
+   * - R13
+     - A ring write to bank 0's ``ERROR_ROW`` (0x103) has no wire to the
+       partition, which learns of writes only through ``cfg_clear[1:0]``, one
+       wire a counter, and the top's ports are frozen.
+     - ``ERROR_ROW`` is read-only, and each flag is cleared by the write that
+       clears its counter.
+     - ``+test=registers +error_row`` on the patched sources: clears in the
+       cycle of an error and on the counter's edge, read back; writes to 0x103
+       change nothing. The partition bench clears on exact edges.
+   * - R14
+     - With only ``files.synth`` naming the change, the ``rtl`` check, the
+       bench and the mutants would run the released RTL, and a bench changed
+       in place would fail the kept sign-off of 1.0.1 at offset 0x03.
+     - RTL, model and bench changes are patches in ``eco/`` applied to a copy,
+       which each ECO'd level's design description names.
+     - ``make signoff_1_0_1`` and ``make signoff`` (release 1.1) from one
+       checkout
+   * - R15
+     - Copying the readout register's whole fan-in cone from a new synthesis
+       replaces most of the fail-log readout, so ``[frozen]`` placement would
+       fail on hundreds of removed cells.
+     - The ECO adds the new registers and changes existing logic at the fewest
+       gates: the readout's output registers take the new fields through one
+       gate each, and the top's decode net, found by what it computes, through
+       one gate.
+     - sign-off's ``frozen`` figures in run record *ECO of release 1.1*
+   * - R16
+     - A configuration named ``l2_bank_eco`` includes no locked limits of its
+       own name and fails ``lock``, and the tile's ``levels`` check would read
+       the released partition's run.
+     - Locked ``l2_bank_eco`` and ``l2_data_tile_eco`` limits, each including
+       its level's limits, and the tile's partition macro naming the
+       partition's ECO run as its report.
+     - ``lock`` and ``levels`` judged in the release 1.1 run
    * - R17
      - The stop detector's registers have no reset, so in the restart runs
        from stale or random states the allow pin can fall at the first

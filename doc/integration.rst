@@ -180,9 +180,20 @@ touched nets only, fill), with any RTL or test change as a patch that make
 applies to a copy. The changed tile gets a sign-off configuration of its own
 with the same limits and a ``[frozen]`` table that holds every other cell and
 wire as released, and the set is written again by ``make handoff``. The tile
-has no spare cells, so a change that needs logic needs placement room in the
-southwest quarter, where the top logic sits. No ECO has been made to this
-release.
+has no spare cells, so a change that needs logic needs placement room near
+the logic it changes, which the ECO clears of fill.
+
+Release 1.1 is such a change: ``ERROR_ROW`` at offset 0x03 of each bank
+window. The partition's ECO adds 11 scan registers, 35 gates and two scan-enable buffers beside the
+readout and the stage-D flags, and stitches each register into the nearest
+chain, so four of the partition's 14 chains grow (chains 4, 6, 7 and 9, by
+1, 7, 1 and 2 flops). The top's ECO adds five gates to the bank-window
+decode. No port, pin, pin position, outline or placed cell of either level
+moves, and the clock tree only gains the 11 registers as sinks on its
+existing leaves. The partition's abstract keeps every pin and shape of
+release 1.0.1, and its timing views are written again from the changed
+layout. ``make eco_handoff`` writes the set of release 1.1 from the changed
+layouts, and its manifest names the ECO.
 
 Hand-off views
 --------------
@@ -214,6 +225,14 @@ file                                content
 ``constraints/<level>/written/``    each mode at each corner, written back by the timer
 ``runs/``                           the run records and their table
 =================================== ===================================================================
+
+Each GDS defines every cell once under its own name, with no ``$`` suffix, so
+a chip merge can take it as it is. The kit's cells, SRAMs and vias are
+defined once and referenced by both the top's cells and the partition's
+layout. The kit's two SRAM files define four subcells apart, which differ in
+the layer of their boundary marker: those of the 512x32 SRAM keep its own
+layout under names that begin with ``RM_IHPSG13_1P_512x32_c2_bm_bist_``. The
+read-back fails on a name that is defined twice or carries a ``$`` suffix.
 
 The corners are ``slow``, ``typ`` and ``fast``. Each is timed with its own
 extraction: slow with max RC, typical with the flow's nominal extraction and

@@ -8,8 +8,8 @@ corners, overflow is global-route overflow, DRC is the kit deck's marker count
 and area is the cell area without macros, fill or decap. The record of each
 run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
-written by ``signoff run --record``. The clean-checkout release run of both levels is in
-``release-1.0.rst``.
+written by ``signoff run --record``, and of each ECO'd level. The clean-checkout release
+runs are in ``release-1.0.rst``, ``release-1.0.1.rst`` and ``release-1.1.rst``.
 
 Partition ``l2_bank``
 ---------------------
@@ -26,6 +26,7 @@ route6, depth 6             route      +0.558   0      +0.068    2 edges  0     
 route7 (whole), depth 6     route      +0.619   0      +0.092    0        0     345,148     ``l2_bank-signoff.rst``
 route8, 260 rows            route      +0.554   0      +0.065    0        0     363,250     ``l2_bank-bank-input-hold.rst``
 route9, 260 rows            route      +0.528   0      +0.065    0        0     363,248     ``l2_bank-bank-input-hold.rst``
+ECO of 1.1 on route9        ECO        +0.497   0      +0.065    0        0     364,417     ``release-1.1-eco.rst``
 =========================== ========== ======== ====== ========= ======== ===== =========== ======================================
 
 The clock tree and the global-route settings of the partition were decided in
@@ -51,6 +52,8 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 12, rate mux stop detector          GDS        +0.269   0      +0.334 / +0.099   1 track  -     -           ``l2_data_tile-rate-mux-restart.rst``
 13, service-edge bands              GDS        +0.260   0      +0.326 / +0.107   0        0     142,170     ``l2_data_tile-service-band.rst``
 14, shift-mode crossings timed      GDS        +0.260   0      +0.253 / +0.070   0        0     144,998     ``l2_data_tile-shift-crossings.rst``
+15, gating checks, aimed top tree   GDS        +0.313   0      +0.264 / +0.077   0        0     143,768     ``l2_data_tile-top-clock-aim.rst``
+16, ECO of 1.1 on run 15            ECO        +0.310   0      +0.264 / +0.077   0        0     143,826     ``release-1.1-eco.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
@@ -59,4 +62,12 @@ is the flow's final timing, and sign-off's whole run on it is in
 ``l2_data_tile-signoff.rst``. Runs 11 and 12 give sign-off's setup from
 ``--only slack,electrical`` and the flow's hold, and area was not noted. Run 13
 is sign-off's whole run with ``--record``, on commit ``1ca2465``. Run 14 is
-the release layout, whose figures come from the whole runs of ``make signoff``.
+the release layout, whose figures come from the whole runs of ``make signoff``. Run 15
+is the layout of release 1.0.1 (rate mux gating checks timed, the top's clock
+tree aimed at the partitions' sinks, one definition a cell in the GDS), and
+run 16 its ECO for release 1.1; the figures of both come from the release
+runs. The tile's GDS merge, the rate mux gating checks, the allow-pin
+assertion and the open defect of a ``pll_clk`` stop inside a switch have
+records of their own (``l2_data_tile-gds-merge.rst``,
+``l2_data_tile-rate-mux-gating.rst``, ``l2_data_tile-allow-pin.rst``,
+``l2_data_tile-switch-stop.rst``).
