@@ -96,6 +96,8 @@ eco_bank_views: $(ECO_BANK_VIEWS)/l2_bank.lef
 $(ECO_BANK_VIEWS)/l2_bank.lef: $(ECO_BANK)/l2_bank.odb flow/l2_bank/views.tcl scripts/lef_pins.py
 	@echo "views of the changed l2_bank"
 	@rm -rf $(ECO_BANK_VIEWS) && mkdir -p $(ECO_BANK_VIEWS)/sdc
+	@md5sum $(ECO_BANK)/l2_bank.odb $(ECO_BANK)/l2_bank.spef flow/l2_bank/views.tcl $(wildcard constraints/l2_bank/*.sdc) \
+	> $(ECO_BANK_VIEWS)/inputs.md5
 	@for file in $(wildcard constraints/l2_bank/*.sdc); do sed '/set_driving_cell/d' $$file > $(ECO_BANK_VIEWS)/sdc/$$(basename $$file); done
 	@for corner in $(VIEW_CORNERS); do \
 	STAGE_DIR=$(ECO_BANK_VIEWS) DESIGN=l2_bank PREVIOUS=$(ECO_BANK)/l2_bank.odb VIEW=lib CORNER=$$corner \
@@ -106,8 +108,6 @@ $(ECO_BANK_VIEWS)/l2_bank.lef: $(ECO_BANK)/l2_bank.odb flow/l2_bank/views.tcl sc
 	@python3 scripts/lef_pins.py build/l2_bank/views/l2_bank.lef $(ECO_BANK_VIEWS)/abstract/l2_bank.lef \
 	> $(ECO_BANK_VIEWS)/lef_pins.txt || { cat $(ECO_BANK_VIEWS)/lef_pins.txt; exit 1; }
 	@cat $(ECO_BANK_VIEWS)/lef_pins.txt
-	@md5sum $(ECO_BANK)/l2_bank.odb $(ECO_BANK)/l2_bank.spef flow/l2_bank/views.tcl $(wildcard constraints/l2_bank/*.sdc) \
-	> $(ECO_BANK_VIEWS)/inputs.md5
 	@cp $(ECO_BANK_VIEWS)/abstract/l2_bank.lef $@
 
 # ECO on the tile's released layout
