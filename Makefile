@@ -260,3 +260,5 @@ include scripts/checks.mk
 include tools/equiv.mk
 include eco/eco.mk
 include tools/eco_equiv.mk
+include eco/1.2/eco2.mk
+include tools/eco2_equiv.mk
