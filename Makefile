@@ -262,3 +262,8 @@ include eco/eco.mk
 include tools/eco_equiv.mk
 include eco/1.2/eco2.mk
 include tools/eco2_equiv.mk
+include eco/1.2/tests.mk
+include eco/1.2/window.mk
+include eco/1.2/views.mk
+include eco/1.2/error_tests.mk
+include eco/1.2/release.mk

@@ -61,8 +61,9 @@ ci:
 
 # Sign-off of release 1.0.1 from a clean checkout: each level rebuilt to GDS, the sign-off
 # command on it, then the project's own checks. Every step runs, and the target fails if any
-# step failed, so a miss is reported with the rest. make signoff runs the same for release 1.1,
-# whose levels are the released ones changed by ECO (ECO_SIGNOFF_STEPS).
+# step failed, so a miss is reported with the rest. make signoff_1_1 runs the same for release
+# 1.1, whose levels are the released ones changed by ECO (ECO_SIGNOFF_STEPS), and make signoff
+# for release 1.2, whose top is changed again.
 SIGNOFF_OUT := build/signoff_steps
 SIGNOFF_ARGS ?=
 SIGNOFF_STEPS := \
@@ -86,7 +87,7 @@ SIGNOFF_STEPS := \
 LISTED_MISSES := \
 	"pll_clk stopped in a switch|$(MAKE) --no-print-directory rate_switch_stop"
 
-# The steps of a sign-off and its listed misses: $(call signoff_steps,STEPS)
+# The steps of a sign-off and its listed misses: $(call signoff_steps,STEPS,MISSES)
 signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	for step in $(1); do \
 	name=$${step%%|*}; command=$${step\#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
@@ -96,7 +97,7 @@ signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	echo "$$verdict  $$name ($$(( $$(date +%s) - start )) s)"; \
 	grep -E '^(FAIL|ERROR|SIGNOFF)|^fail' $$log | tail -12 | sed 's/^/        /'; \
 	done; \
-	for step in $(LISTED_MISSES); do \
+	for step in $(2); do \
 	name=$${step%%|*}; command=$${step\#*|}; log=$(SIGNOFF_OUT)/$${name// /_}.log; \
 	if $$command > $$log 2>&1; then echo "pass  $$name (a listed miss, which now passes)"; \
 	else echo "miss  $$name (listed, log $$log)"; fi; \
@@ -105,14 +106,20 @@ signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff signoff_1_0_1
+.PHONY: signoff signoff_1_0_1 signoff_1_1
 signoff_1_0_1: SHELL := /bin/bash
 signoff_1_0_1:
-	@$(call signoff_steps,$(SIGNOFF_STEPS))
+	@$(call signoff_steps,$(SIGNOFF_STEPS),$(LISTED_MISSES))
 
+signoff_1_1: SHELL := /bin/bash
+signoff_1_1:
+	@$(call signoff_steps,$(ECO_SIGNOFF_STEPS),$(LISTED_MISSES))
+
+# Release 1.2 (ECO2_SIGNOFF_STEPS in eco/1.2/release.mk) fixes the listed miss, which is one of
+# its steps.
 signoff: SHELL := /bin/bash
 signoff:
-	@$(call signoff_steps,$(ECO_SIGNOFF_STEPS))
+	@$(call signoff_steps,$(ECO2_SIGNOFF_STEPS),)
 
 # Release 1.1: the released layouts of 1.0.1 are built, sign-off's extraction of each is taken,
 # and the ECO of each level runs on them. The partition's ECO is signed off whole before the

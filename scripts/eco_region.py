@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Prints the region, in um with a margin, that holds the cells an ECO added (from its list)."""
+"""Prints the region, in um with a margin, that holds the cells an ECO added (from its list), and with
+"changed" as a fourth argument also the cells whose pins it moved."""
 import re
 import sys
 
 def_file, changes, margin = sys.argv[1], sys.argv[2], float(sys.argv[3])
 with open(changes) as source:
-    added = {line.split()[1] for line in source if line.startswith("added ")}
+    lines = source.read().splitlines()
+added = {line.split()[1] for line in lines if line.startswith("added ")}
 if not added:
     sys.exit(f"eco_region: no added cell in {changes}")
+if sys.argv[4:] == ["changed"]:
+    added |= {line.split()[1].rsplit("/", 1)[0] for line in lines if line.startswith("moved_pin ")}
 with open(def_file) as source:
     text = source.read()
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))

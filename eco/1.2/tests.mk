@@ -1,0 +1,1 @@
+# tests of release 1.2

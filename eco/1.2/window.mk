@@ -1,0 +1,1 @@
+# window of release 1.2
