@@ -255,7 +255,30 @@ Timing models
 Each model was written in a session with only its corner loaded, from the
 constraints without ``set_driving_cell``. A Liberty cell holds one set of case
 values, so the tile has a model for each mode. The partition's models are
-written in ``full`` mode only.
+written in ``full`` mode only, and the tile reads them in every mode. Views of
+the partition written under the ``safe`` and ``shift`` constraints show that
+the full-mode view carries each of their arcs, with the same delays and with
+checks at least as large, within 1 ps (``make DESIGN=l2_bank view_arcs``).
+
+The changed partition of release 1.1 is checked the same way by ``make
+eco_view_arcs``. It writes the ``safe`` and ``shift`` views from the changed
+layout into ``build/eco/l2_bank/views_by_mode/``, one corner a session, and
+holds them against the full-mode views in ``build/eco/l2_bank/views/``, from
+which the tiles of 1.1 and 1.2 were built. It fails if any view is missing or
+if the full-mode views were not written from the same layout and constraints.
+On the changed layout (database ``4db347c1``), every table of both modes
+(2,540 at each corner) stands in the full-mode view:
+
+====== ==================================== =====================================
+corner largest shortfall, ``safe`` (ps)      largest shortfall, ``shift`` (ps)
+====== ==================================== =====================================
+slow   0.01                                 0.34
+typ    0.01                                 0.12
+fast   0.01                                 0.12
+====== ==================================== =====================================
+
+The check fails on its case, a full-mode view with the hold checks of
+``chain_in[0]`` cut to zero.
 
 The tile model cannot carry the forwarded clock as a clock. It has a
 combinational clock arc from the mode's core clock port (``pll_clk``,
@@ -267,15 +290,51 @@ constraints set them. The model's arcs hold no derate, so the chip's
 constraints must apply the same 5% early and late derates. With both, the
 model reproduces the tile's own arrivals within 5 ps but cannot give back the
 reconvergence credit of the trunk that the bank registers and ``l2_clk`` share,
-so it is pessimistic on every bank port:
+so it is pessimistic on every bank port.
 
-====== ========================== ==========================
-corner pessimism on bank ports    worst bank port, full mode
-====== ========================== ==========================
-slow   0.18 to 0.26 ns            output setup +0.016 ns (tile +0.271 ns)
-typ    0.11 to 0.16 ns            input hold +0.482 ns (tile +0.636 ns)
-fast   0.07 to 0.10 ns            input hold +0.287 ns (tile +0.388 ns)
-====== ========================== ==========================
+The pessimism is the tile's own slack less the model's, taken for setup and
+hold of the bank inputs and outputs by the read-back's model check
+(*Read-back* below). Its range covers these four figures in all three modes,
+and the worst bank port is the model's least slack in ``full``:
+
+====== ============== ============== ============== ==============
+corner 1.0            1.0.1          1.1            1.2
+====== ============== ============== ============== ==============
+slow   0.18 to 0.26   0.15 to 0.27   0.15 to 0.27   0.15 to 0.28
+typ    0.11 to 0.16   0.09 to 0.16   0.09 to 0.16   0.09 to 0.16
+fast   0.07 to 0.10   0.06 to 0.10   0.06 to 0.10   0.06 to 0.10
+====== ============== ============== ============== ==============
+
+====== ============= ================ ================ ================ ================
+corner worst port    1.0              1.0.1            1.1              1.2
+====== ============= ================ ================ ================ ================
+slow   output setup  +0.016 (+0.271)  +0.051 (+0.323)  +0.048 (+0.321)  +0.044 (+0.321)
+typ    input hold    +0.482 (+0.636)  +0.499 (+0.660)  +0.502 (+0.663)  +0.500 (+0.663)
+fast   input hold    +0.287 (+0.388)  +0.298 (+0.399)  +0.299 (+0.400)  +0.298 (+0.400)
+====== ============= ================ ================ ================ ================
+
+Pessimism is in ns, and the worst port is given as the model's slack with the
+tile's in parentheses, in ns. The figures of 1.0 were entered with the
+read-back on the layout of that time (commit ``ed5fe6a``, ahead of the release
+commit ``f3af247``), and which modes their range covers is not recorded. The
+others were made by ``make tile_model_pessimism``, which repeats the
+read-back's model check on one tile layout with one set of partition views
+and writes the figures into ``build/eco2/views/``. These runs read the builds
+below, named with the first digits of the MD5 sum of the tile's database:
+
+======= ==================================== ============================== ==========
+release tile layout                          partition views                database
+======= ==================================== ============================== ==========
+1.0.1   ``build/l2_data_tile/final``         ``build/l2_bank/views``        ``cd34445a``
+1.1     ``build/eco/l2_data_tile/layout``    ``build/eco/l2_bank/views``    ``ed45d898``
+1.2     ``build/eco2/l2_data_tile/layout``   ``build/eco/l2_bank/views``    ``cb451764``
+======= ==================================== ============================== ==========
+
+No figure of 1.1 or 1.2 moves by more than 4 ps from 1.0.1. The 1.0.1 figures
+are those of the read-back of the 1.0.1 set, to the last digit, in every mode
+and corner but ``full`` at slow, whose log the read-back's case writes over.
+With the model, the chip sees the bank outputs' setup at slow with 44 ps of
+slack in release 1.2, where the tile itself has 321 ps.
 
 The model also leaves out exceptions given with ``-to`` or ``-through``. The
 crossing bound of 8 ns on ``scan_out`` and its missing hold check, and the

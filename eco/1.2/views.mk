@@ -56,20 +56,25 @@ PESSIMISM_SDC ?= constraints/l2_data_tile
 PESSIMISM_OUT ?= $(ECO2)/views/model_pessimism/$(subst /,.,$(patsubst build/%,%,$(PESSIMISM_TILE)))
 PESSIMISM_INPUTS = $(foreach kind,odb v spef,$(PESSIMISM_TILE)/l2_data_tile.$(kind)) $(PESSIMISM_BANK_VIEWS)/l2_bank.lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(PESSIMISM_BANK_VIEWS)/l2_bank_$(corner).lib) \
-	$(wildcard $(PESSIMISM_SDC)/*.sdc) $(wildcard $(HANDOFF_SCRIPTS)/*.tcl) scripts/model_pessimism.py
+	$(wildcard $(HANDOFF_SCRIPTS)/*.tcl) scripts/model_pessimism.py
+PESSIMISM_CONSTRAINTS = $(PESSIMISM_OUT)/constraints
 
 # $(call pessimism_session,CORNER,RC)
 pessimism_session = LEVEL=l2_data_tile CORNER=$(1) DB=$(PESSIMISM_TILE)/l2_data_tile.odb \
 	SPEF=$(PESSIMISM_OUT)/spef/l2_data_tile_$(2).spef BANK_LEF=$(PESSIMISM_BANK_VIEWS)/l2_bank.lef \
 	BANK_LIB=$(PESSIMISM_BANK_VIEWS)/l2_bank_slow.lib
-pessimism_logs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1)/$(mode)_$(corner).log))
 
 tile_model_pessimism: SHELL := /bin/bash
 tile_model_pessimism:
 	@rm -rf $(PESSIMISM_OUT) && mkdir -p $(PESSIMISM_OUT)/spef $(PESSIMISM_OUT)/sdc $(PESSIMISM_OUT)/models \
-		$(PESSIMISM_OUT)/written $(PESSIMISM_OUT)/tile $(PESSIMISM_OUT)/check $(PESSIMISM_OUT)/logs
+		$(PESSIMISM_OUT)/written $(PESSIMISM_OUT)/tile $(PESSIMISM_OUT)/check $(PESSIMISM_OUT)/logs $(PESSIMISM_CONSTRAINTS)
 	@echo "tile model pessimism of $(PESSIMISM_TILE) with the partition views of $(PESSIMISM_BANK_VIEWS)"
 	@md5sum $(PESSIMISM_INPUTS) > $(PESSIMISM_OUT)/inputs.md5 || { echo "FAIL inputs missing"; exit 1; }
+
+# Every session reads one copy of the constraints, taken here, so that an edit during the run
+# cannot reach part of it. Its sums are kept with the figures.
+	@cp $(PESSIMISM_SDC)/*.sdc $(PESSIMISM_CONSTRAINTS)/ && (cd $(PESSIMISM_CONSTRAINTS) && md5sum *.sdc) > $(PESSIMISM_OUT)/constraints.md5
+	@for mode in $(HANDOFF_MODES); do test -s $(PESSIMISM_CONSTRAINTS)/$$mode.sdc || { echo "FAIL no $$mode.sdc in $(PESSIMISM_SDC)"; exit 1; }; done
 
 # extractions
 	@for pair in $(HANDOFF_RC); do corner=$${pair%:*}; rc=$${pair#*:}; \
@@ -78,16 +83,16 @@ tile_model_pessimism:
 	--library $(FLOW_DIR)/lib/common.tcl --corner $$corner --output $(PESSIMISM_OUT)/spef/l2_data_tile_$$rc.spef || exit 1; fi; done
 
 # models, written constraints and the tile's own figures, one mode and one corner a session
-	@for file in $(PESSIMISM_SDC)/*.sdc; do sed '/set_driving_cell/d' $$file > $(PESSIMISM_OUT)/sdc/$$(basename $$file); done
+	@for file in $(PESSIMISM_CONSTRAINTS)/*.sdc; do sed '/set_driving_cell/d' $$file > $(PESSIMISM_OUT)/sdc/$$(basename $$file); done
 	@for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_RC); do corner=$${pair%:*}; rc=$${pair#*:}; \
 	name=l2_data_tile_$$corner; if [ $$mode != full ]; then name=l2_data_tile_$${mode}_$$corner; fi; \
 	$(call pessimism_session,$${corner},$${rc}) SDC=$(PESSIMISM_OUT)/sdc/$$mode.sdc LIBRARY=$$name \
 	OUT=$(PESSIMISM_OUT)/models/$$name.lib $(call layout,$(HANDOFF_SCRIPTS)/tile_model.tcl,$(PESSIMISM_OUT)/logs/$$name.log); \
-	$(call pessimism_session,$${corner},$${rc}) SDC=$(PESSIMISM_SDC)/$$mode.sdc \
+	$(call pessimism_session,$${corner},$${rc}) SDC=$(PESSIMISM_CONSTRAINTS)/$$mode.sdc \
 	OUT=$(PESSIMISM_OUT)/written/$${mode}_$$corner.sdc \
 	$(call layout,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(PESSIMISM_OUT)/logs/written_$${mode}_$$corner.log); \
 	$(call pessimism_session,$${corner},$${rc}) READ_NETLIST=$(PESSIMISM_TILE)/l2_data_tile.v MODE=$$mode \
-	SDC=$(PESSIMISM_SDC)/$$mode.sdc OUT=$(PESSIMISM_OUT)/tile/$${mode}_$$corner.source \
+	SDC=$(PESSIMISM_CONSTRAINTS)/$$mode.sdc OUT=$(PESSIMISM_OUT)/tile/$${mode}_$$corner.source \
 	$(call layout,$(HANDOFF_SCRIPTS)/check_sdc.tcl,$(PESSIMISM_OUT)/logs/tile_$${mode}_$$corner.log); \
 	done; done
 
