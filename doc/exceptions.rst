@@ -52,6 +52,15 @@ of the project and ``NAME`` occurs in it. For example::
     # Same reason as above. assertion: tb/tb_l2_data_tile.sv pll_restart
     set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]
 
+Where the points of two path exceptions of the same kind select one path, the
+timer applies the more specific one: named pins or cells before clocks, at the
+start before the end. The target lists such an endpoint only under the line
+that governs it, and its report names the endpoints that a line leaves to a
+more specific one. A line that matches nothing passes only where the layout
+ties every pin it ends at to a constant. ``make eco2_exception_endpoints``
+shows that rule on a case file of two bounds that match nothing: the one to a
+tied clear passes and the one to a free D pin fails.
+
 Case values are not held to that rule, because a path that a case value hides
 in one mode is timed in another. After the runs, the target lists every
 endpoint that a case value hides within one clock and that no mode times.
@@ -65,27 +74,31 @@ each side.
 Results
 -------
 
-The counts below and the tables at the end come from one run of the target on
-the layouts of release 1.0.1, built by the scripts of commit 58df434. The partition has no path exception, so all of
-its exceptions are case values.
+The counts below and the tables at the end come from one run of
+``make eco2_exception_endpoints`` on the layouts of release 1.2, with its
+constraints: the top after its second ECO (``build/eco2``) and the partition
+of release 1.1. The partition has no path
+exception, so all of its exceptions are case values.
 
 =========== ======== ================= ======================== =======================
 level       mode     timed endpoints   under a path exception   summed over the lines
 =========== ======== ================= ======================== =======================
-tile        full     5152              994                      3418
-tile        safe     5133              260                      520
-tile        shift    5072              731                      1462
-partition   full     7144              0                        0
-partition   safe     7144              0                        0
-partition   shift    7144              0                        0
+tile        full     5154              996                      3422
+tile        safe     5135              262                      524
+tile        shift    5074              733                      1466
+partition   full     7177              0                        0
+partition   safe     7177              0                        0
+partition   shift    7177              0                        0
 =========== ======== ================= ======================== =======================
 
-Over the three modes the tile has 15,357 timed endpoints, of which 1,985 lie
+Over the three modes the tile has 15,363 timed endpoints, of which 1,991 lie
 under a path exception. The sum over the lines counts an endpoint once for
 every line that covers it, so the bound and the hold false path on the same
-points count it twice, and it comes to 5,400. Sign-off's figure of excepted
-endpoints is of that kind, and its run on the same layouts recorded 5,398 of
-15,356. The differences of one and two endpoints were not traced.
+points count it twice, and it comes to 5,412. On the layouts of release 1.0.1
+the same target counted 15,357, 1,985 and 5,400, and sign-off's run on those
+layouts recorded 5,398 excepted endpoints of 15,356. The differences of one
+and two endpoints were not traced. Release 1.2 adds the two clear pins of the
+synchronizer below, on lines of their own in every mode.
 
 No path exception hides a path within one clock in any mode. Every crossing
 line runs between ``ring_clk``, the core clock, ``pll_clk`` and ``ref_clk``,
@@ -151,6 +164,50 @@ allow pin asserted*). The listed race of the plan's *Stop detector window* is
 its one other stated exception. On these layouts the target lists no endpoint
 that a case value hides within one clock and that no mode times.
 
+Stop flag
+---------
+
+The rate mux's stop flag (the last stages of ``high_seen`` and ``low_seen``,
+through a NOR) clears flops in the ``pll_clk`` leg. In the constraints of
+releases 1.0.1 and 1.1 one pair of lines, a bound and a hold false path from
+the flag ``-to [get_clocks pll_clk]``, covers it, and on their layouts it
+matches exactly the ``RESET_B`` pins of ``pll_free`` and ``pll_enable`` in
+every mode. Release 1.2 puts the clears of the synchronizer of "the
+``ref_clk`` leg is off" on the same net, where that pair's reason does not
+hold, so its constraints (``eco/1.2/constraints.patch``, applied to the copy
+of the constraints in ``build/eco2/src``) name the flops of each pair:
+
+================================================ ===============================================
+line (release 1.2)                               endpoints
+================================================ ===============================================
+bound and hold false path ``-to $leg_clears``    ``pll_free`` and ``pll_enable``, ``RESET_B``
+bound and hold false path ``-to $sync_clears``   ``u_ref_off_pll_sync.first`` and ``.q``, ``RESET_B``
+================================================ ===============================================
+
+The first pair keeps its reason: the flag falls only with a ``pll_clk`` edge,
+where the flops' D equals their reset value or either value is safe. The
+constraints of 1.0.1 and 1.1 keep the pair as it was. Named pins or cells
+there gave a different synthesis netlist and layout of release 1.0.1, which
+``make signoff_1_0_1`` and ``make signoff_1_1`` must rebuild exactly, because
+synthesis also times the flag into the leg gate's allow pin
+(``u_rate_mux.u_pll_gate.u_cell/C``) under the clock-wide pair. The layout's
+case values hold that pin. The reference synthesis of 1.2 therefore reports
+the flag's path to the allow pin at -0.88 ns, which the layout never times,
+and it serves only as the golden netlist of the equivalence check.
+
+The second pair has its own reason. The first stage's D is ``ref_enable``,
+and the release follows a ``pll_clk`` edge. After a low stop the same rising
+edge clocks the synchronizer, and the second stage's D then equals its clear
+value, so only the first stage can take a new value, with a period to settle.
+The removal and recovery of that release are taken from the layout by
+``make eco2_rate_mux_window``, because the timer does not follow the
+detector's clear arc. On release 1.2 at slow the smallest margins are 1.34 ns
+(removal) and 2.76 ns (recovery after a high stop), with the clock
+uncertainty.
+
+The timer also lists the synchronizer's clear pins as ends of the bound with no
+capture clock ("ref_clk to none"), as it does for any bound to named pins.
+
 Other findings
 --------------
 
@@ -176,9 +233,9 @@ timing view, not flat with the partition's netlist.
 Tables
 ------
 
-The tables are written by ``make exception_endpoints`` (``tables.rst`` in its
-output folder, which the counts table under *Results* heads) from the layouts
-of release 1.0.1, and are copied here as written. Each row is one exception line in one mode. The endpoints covered are
+The tables are written by ``make eco2_exception_endpoints`` (``tables.rst`` in
+its output folder, which the counts table under *Results* heads) from the
+layouts of release 1.2, and are copied here as written. Each row is one exception line in one mode. The endpoints covered are
 grouped by instance, with buses and numbered copies folded. For a case value
 the count gives the endpoints and clock pins it reaches, those it hides and
 those it moves. The clock pairs are those on the side that the exception acts
@@ -238,7 +295,7 @@ Tile, full mode
      - ``set_max_delay 8.0 -ignore_clock_latency -to [get_ports scan_out*]``
      - ``ports`` 8
      - 8
-     - none to none, pll_clk_core to none, ring_clk to none
+     - pll_clk_core to none, ring_clk to none
      - Same reason as above, for the compactor outputs, which are held low outside test mode. Safe mode holds test_mode low, so there they are constant and need no exception.
    * - tile.sdc:129
      - ``set_false_path -hold -to [get_ports scan_out*]``
@@ -342,25 +399,37 @@ Tile, full mode
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:212
-     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:213
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:214
-     - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:215
+     - ``set_false_path -hold -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:220
+   * - tile.sdc:225
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - The stop flag also sets the pll_clk leg's synchronizer of the ref_clk leg's state to "off". The reason above does not hold there, because the first stage's D is ref_enable. The release follows a pll_clk edge all the same. After a low stop the same rising edge clocks the synchronizer and starts the release, and at that edge the second stage's D equals its clear value, so only the first stage can take a new value, and it has a period to settle before the second samples it. The timer does not follow the detector's clear arc, so removal and recovery at these pins are worked out from the layout by make eco2_rate_mux_window.
+   * - tile.sdc:227
+     - ``set_false_path -hold -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - As above.
+   * - tile.sdc:233
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - ring_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:222
+   * - tile.sdc:235
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
@@ -494,25 +563,37 @@ Tile, safe mode
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:212
-     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:213
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:214
-     - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:215
+     - ``set_false_path -hold -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:220
+   * - tile.sdc:225
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - The stop flag also sets the pll_clk leg's synchronizer of the ref_clk leg's state to "off". The reason above does not hold there, because the first stage's D is ref_enable. The release follows a pll_clk edge all the same. After a low stop the same rising edge clocks the synchronizer and starts the release, and at that edge the second stage's D equals its clear value, so only the first stage can take a new value, and it has a period to settle before the second samples it. The timer does not follow the detector's clear arc, so removal and recovery at these pins are worked out from the layout by make eco2_rate_mux_window.
+   * - tile.sdc:227
+     - ``set_false_path -hold -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - As above.
+   * - tile.sdc:233
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - ring_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:222
+   * - tile.sdc:235
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
@@ -598,25 +679,37 @@ Tile, shift mode
      - 8
      - pll_clk to ref_clk
      - As above.
-   * - tile.sdc:212
-     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:213
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - The stop flag clears the pll_clk leg's enable and release flag asynchronously. It rises only after pll_clk has held one level for 60 ns, so no pll_clk edge is near, and it falls only with a pll_clk edge, where those flops' D equals their reset value or either value is safe.
-   * - tile.sdc:214
-     - ``set_false_path -hold -from $stop_flag -to [get_clocks pll_clk]``
+   * - tile.sdc:215
+     - ``set_false_path -hold -from $stop_flag -to $leg_clears``
      - ``u_rate_mux`` 2
      - 2
      - ref_clk to pll_clk
      - As above.
-   * - tile.sdc:220
+   * - tile.sdc:225
+     - ``set_max_delay 8.0 -ignore_clock_latency -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - The stop flag also sets the pll_clk leg's synchronizer of the ref_clk leg's state to "off". The reason above does not hold there, because the first stage's D is ref_enable. The release follows a pll_clk edge all the same. After a low stop the same rising edge clocks the synchronizer and starts the release, and at that edge the second stage's D equals its clear value, so only the first stage can take a new value, and it has a period to settle before the second samples it. The timer does not follow the detector's clear arc, so removal and recovery at these pins are worked out from the layout by make eco2_rate_mux_window.
+   * - tile.sdc:227
+     - ``set_false_path -hold -from $stop_flag -to $sync_clears``
+     - ``u_rate_mux`` 2
+     - 2
+     - ref_clk to pll_clk
+     - As above.
+   * - tile.sdc:233
      - ``set_max_delay 8.0 -ignore_clock_latency -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
      - shift_clk to pll_clk
      - CAPTURE is held on the ring side and read by the burst counter on pll_clk. Writes to it are refused in test mode, so it stands still while a burst is counted.
-   * - tile.sdc:222
+   * - tile.sdc:235
      - ``set_false_path -hold -from $capture_settings -to [get_clocks pll_clk]``
      - ``u_clock_control`` 14
      - 14
@@ -638,8 +731,8 @@ Partition, full mode
      - Reason, and proof or test within one clock
    * - full.sdc:12
      - ``set_case_analysis 0 [get_ports scan_en]``
-     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 44 more groups
-     - 3159 reached, 0 hidden, 0 moved
+     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 47 more groups
+     - 3170 reached, 0 hidden, 0 moved
      - none hidden
      - Scan shifting is off in mission use and in at-speed capture, so the scan enable is held low.
 
@@ -658,14 +751,14 @@ Partition, safe mode
      - Reason, and proof or test within one clock
    * - safe.sdc:12
      - ``set_case_analysis 0 [get_ports test_mode]``
-     - ``stage_c_data[*]`` 288, ``u_misr`` 64, ``u_generator`` 29, ``u_readout`` 24, ``u_corrected_counter`` 16, ``u_uncorrectable_counter`` 16, 26 more groups
-     - 478 reached, 0 hidden, 478 moved
+     - ``stage_c_data[*]`` 288, ``u_misr`` 64, ``u_generator`` 29, ``u_readout`` 24, ``u_corrected_counter`` 16, ``u_uncorrectable_counter`` 16, 29 more groups
+     - 489 reached, 0 hidden, 489 moved
      - none hidden
      - Safe mode runs from the board oscillator in mission use, so scan test is off.
    * - safe.sdc:14
      - ``set_case_analysis 0 [get_ports scan_en]``
-     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 44 more groups
-     - 3159 reached, 0 hidden, 0 moved
+     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 47 more groups
+     - 3170 reached, 0 hidden, 0 moved
      - none hidden
      - No shifting in mission use.
 
@@ -684,13 +777,13 @@ Partition, shift mode
      - Reason, and proof or test within one clock
    * - shift.sdc:12
      - ``set_case_analysis 1 [get_ports test_mode]``
-     - ``stage_c_data[*]`` 288, ``u_misr`` 64, ``u_generator`` 29, ``u_readout`` 24, ``u_corrected_counter`` 16, ``u_uncorrectable_counter`` 16, 26 more groups
-     - 478 reached, 0 hidden, 478 moved
+     - ``stage_c_data[*]`` 288, ``u_misr`` 64, ``u_generator`` 29, ``u_readout`` 24, ``u_corrected_counter`` 16, ``u_uncorrectable_counter`` 16, 29 more groups
+     - 489 reached, 0 hidden, 489 moved
      - none hidden
      - Shift mode is scan test with the chains shifting, so both controls are high.
    * - shift.sdc:14
      - ``set_case_analysis 1 [get_ports scan_en]``
-     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 44 more groups
-     - 3159 reached, 0 hidden, 0 moved
+     - ``u_fail_log`` 1816, ``stage_c_data[*]`` 288, ``stage_d_data[*]`` 288, ``p_data[*]`` 256, ``rsp_data[*]`` 256, ``u_misr`` 65, 47 more groups
+     - 3170 reached, 0 hidden, 0 moved
      - none hidden
      - Chains shift on every shift_clk edge in this mode.

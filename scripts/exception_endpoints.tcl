@@ -27,7 +27,12 @@ if {![info exists designs($level)]} {
     fail_now "LEVEL is $level, not tile or partition"
 }
 set design $designs($level)
-set sdc $project/constraints/$design/$mode.sdc
+# A release whose constraints differ from the released ones names their folder.
+set constraints $project/constraints
+if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+    set constraints [file normalize $::env(CONSTRAINTS_DIR)]
+}
+set sdc $constraints/$design/$mode.sdc
 set inputs [list $database $parasitics $sdc]
 if {$level eq "tile"} {
     set bank_view [setting BANK_LIB]
@@ -485,6 +490,47 @@ proc instance {name} {
     return "ports"
 }
 
+# The timer's precedence between path exceptions of one kind: named pins or cells before
+# clocks, and the start before the end.
+proc named_objects {objects} {
+    foreach object $objects {
+        if {[object_kind $object] ne "Clock"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc clock_objects {objects} {
+    expr {[llength $objects] > 0 && ![named_objects $objects]}
+}
+
+proc precedence {spec} {
+    set score 0
+    if {[named_objects [dict get $spec from]]} { incr score 64 }
+    if {[dict get $spec throughs] ne ""} { incr score 32 }
+    if {[named_objects [dict get $spec to]]} { incr score 16 }
+    if {[clock_objects [dict get $spec from]]} { incr score 8 }
+    if {[clock_objects [dict get $spec to]]} { incr score 4 }
+    return $score
+}
+
+# The pins a path exception ends at, where the layout ties every one of them to a constant
+proc tied_ends {spec} {
+    set pins {}
+    foreach object [dict get $spec to] {
+        if {[object_kind $object] ne "Pin"} {
+            return {}
+        }
+        set value [sta::pin_sim_logic_value $object]
+        if {$value ni {0 1}} {
+            return {}
+        }
+        lappend pins "[get_full_name $object] at $value"
+    }
+    return $pins
+}
+
 # parse
 set parsed [dict create]
 set failures 0
@@ -529,6 +575,33 @@ close $timed_list
 
 # coverage
 set baseline [all_groups]
+
+# A path that the points of two lines of one kind both select is governed by the more specific
+# line, so it is listed there and not under the other.
+set line_groups [dict create]
+dict for {index spec} $parsed {
+    set exception [lindex $exceptions $index]
+    if {[dict get $exception command] in $::path_commands} {
+        dict set line_groups $index [path_exception_groups $index]
+    }
+}
+set governed_by [dict create]
+dict for {index groups} $line_groups {
+    set exception [lindex $exceptions $index]
+    set kind [list [dict get $exception command] [lsort [dict get $parsed $index flags]]]
+    set rank [precedence [dict get $parsed $index]]
+    dict for {other other_groups} $line_groups {
+        set other_exception [lindex $exceptions $other]
+        if {$other == $index
+            || [list [dict get $other_exception command] [lsort [dict get $parsed $other flags]]] ne $kind
+            || [precedence [dict get $parsed $other]] <= $rank} continue
+        dict for {key slack} $groups {
+            if {[dict exists $other_groups $key]} {
+                dict set governed_by $index $key $other
+            }
+        }
+    }
+}
 set report [open $out/exceptions.txt w]
 set listing [open $out/endpoints.txt w]
 set hidden_by_case [open $out/case_hidden.txt w]
@@ -556,7 +629,16 @@ dict for {index spec} $parsed {
         lassign $result groups moved reach
         set hiding {max min}
     } else {
-        set groups [path_exception_groups $index]
+        set groups [dict get $line_groups $index]
+        set elsewhere [dict create]
+        if {[dict exists $governed_by $index]} {
+            dict for {key other} [dict get $governed_by $index] {
+                set groups [dict remove $groups $key]
+                set other_exception [lindex $exceptions $other]
+                dict set elsewhere "[file tail [dict get $other_exception file]]:[dict get $other_exception line]" \
+                    [lindex $key 0] 1
+            }
+        }
         set moved {}
         set reach {}
         set hiding [dict get $spec sides]
@@ -605,6 +687,9 @@ dict for {index spec} $parsed {
         }
     } else {
         puts $report "  endpoints: $count"
+        dict for {other members} $elsewhere {
+            puts $report "  under the more specific $other instead: [dict size $members] ([join [dict keys $members] {, }])"
+        }
     }
     set same_clock {}
     set same_count 0
@@ -641,7 +726,14 @@ dict for {index spec} $parsed {
     }
 
     # verdict
-    if {$count == 0} {
+    set tied {}
+    if {$count == 0 && $command in $::path_commands} {
+        set tied [tied_ends $spec]
+    }
+    if {$tied ne ""} {
+        puts "pass  $where: $command matches nothing, since this layout ties every pin it ends at ([join $tied {, }])"
+        set status "Matches nothing here, since this layout ties every pin it ends at."
+    } elseif {$count == 0} {
         puts "FAIL  $where: $command matches no endpoint in $mode"
         incr failures
         set status "Matches nothing in this mode."

@@ -143,7 +143,11 @@ proc check_annotation {} {
 # Reads one mode's constraints as sign-off does, with the tree built and clocks propagated.
 proc read_mode {mode} {
     global project
-    set sdc $project/constraints/l2_data_tile/$mode.sdc
+    set constraints $project/constraints
+    if {[info exists ::env(CONSTRAINTS_DIR)] && $::env(CONSTRAINTS_DIR) ne ""} {
+        set constraints [file normalize $::env(CONSTRAINTS_DIR)]
+    }
+    set sdc $constraints/l2_data_tile/$mode.sdc
     if {![file readable $sdc]} {
         fail_now "cannot read $sdc"
     }

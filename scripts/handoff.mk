@@ -8,6 +8,8 @@ HANDOFF_LEVELS := l2_bank l2_data_tile
 HANDOFF_MODES := full safe shift
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_BANK_VIEWS ?= build/l2_bank/views
+# constraints of the release, one folder a level
+HANDOFF_CONSTRAINTS ?= constraints
 
 # layouts of the set
 # Each level's database, netlist, GDS and extraction come from its layout folder, and any one
@@ -84,7 +86,7 @@ handoff:
 	@tail -1 $(HANDOFF_WORK)/abstract.log
 
 # tile timing models, one mode and one corner a session
-	@for file in constraints/l2_data_tile/*.sdc; do sed '/set_driving_cell/d' $$file > $(HANDOFF_WORK)/sdc/$$(basename $$file); done
+	@for file in $(HANDOFF_CONSTRAINTS)/l2_data_tile/*.sdc; do sed '/set_driving_cell/d' $$file > $(HANDOFF_WORK)/sdc/$$(basename $$file); done
 	@if grep -q set_driving_cell $(HANDOFF_WORK)/sdc/*.sdc; then echo "set_driving_cell left in $(HANDOFF_WORK)/sdc"; exit 1; fi
 	@for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_RC); do corner=$${pair%:*}; rc=$${pair#*:}; \
 	name=l2_data_tile_$$corner; if [ $$mode != full ]; then name=l2_data_tile_$${mode}_$$corner; fi; \
@@ -95,9 +97,9 @@ handoff:
 
 # constraints, as kept and as written back
 	@for level in $(HANDOFF_LEVELS); do mkdir -p $(HANDOFF)/constraints/$$level/written \
-	&& cp constraints/$$level/*.sdc $(HANDOFF)/constraints/$$level/ || exit 1; \
+	&& cp $(HANDOFF_CONSTRAINTS)/$$level/*.sdc $(HANDOFF)/constraints/$$level/ || exit 1; \
 	for mode in $(HANDOFF_MODES); do for pair in $(HANDOFF_RC); do corner=$${pair%:*}; rc=$${pair#*:}; \
-	$(call handoff_session,$${level},$${corner},$${rc}) SDC=constraints/$$level/$$mode.sdc \
+	$(call handoff_session,$${level},$${corner},$${rc}) SDC=$(HANDOFF_CONSTRAINTS)/$$level/$$mode.sdc \
 	OUT=$(HANDOFF)/constraints/$$level/written/$${mode}_$$corner.sdc \
 	$(call layout,$(HANDOFF_SCRIPTS)/write_sdc.tcl,$(HANDOFF_WORK)/$${level}_$${mode}_$$corner.log); \
 	done; done; done

@@ -13,15 +13,15 @@ gds = "build/eco2/l2_data_tile/layout/l2_data_tile.gds"
 
 [[mode]]
 name = "full"
-sdc = ["constraints/l2_data_tile/full.sdc"]
+sdc = ["build/eco2/src/constraints/l2_data_tile/full.sdc"]
 
 [[mode]]
 name = "safe"
-sdc = ["constraints/l2_data_tile/safe.sdc"]
+sdc = ["build/eco2/src/constraints/l2_data_tile/safe.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/l2_data_tile/shift.sdc"]
+sdc = ["build/eco2/src/constraints/l2_data_tile/shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -67,13 +67,13 @@ reason = "the rate mux stop detector: each level of pll_clk clears the ref_clk s
 scheme = "other"
 from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.pll_enable", "u_rate_mux.pll_free"]
-reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value. A restart edge within about 0.5 ns of the 4th ref_clk edge of a low stop, with the pll_clk leg on, can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
+reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value or either value is safe. A restart edge of a low stop, with the pll_clk leg on, from 0.27 ns before to 0.49 ns after the 4th ref_clk edge (slow; -0.11 to +0.21 ns at fast) can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
 
 [[crossing]]
 scheme = "other"
 from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.u_ref_off_pll_sync.first", "u_rate_mux.u_ref_off_pll_sync.q"]
-reason = "the stop flag sets the pll_clk leg's synchronizer of the ref_clk leg's state to 'off' asynchronously; a flag falls only with a pll_clk edge, and at that edge the second stage's D equals its clear value, so only the first stage can take a new value, which the second samples one period later"
+reason = "the stop flag clears the pll_clk leg's synchronizer of the ref_clk leg's state to 'off' asynchronously. The first stage's D is ref_enable, so the reason of the entry above does not hold; the release follows a pll_clk edge instead. After a low stop the same rise clocks the synchronizer (removal margin +1.34 ns at slow, +0.51 ns at fast, with uncertainty), after a high stop the next rise comes half a period later (recovery +2.76 and +3.56 ns). At the first rise after the release the second stage samples the first stage's cleared value, which is its own clear value, so only the first stage can go metastable, with a period to settle before the second samples it. A runt flag near the detector's own window can clear the enable and release flags and miss this one: an estimated restart band of -0.27 to -0.10 ns at slow, listed in the plan under Stop detector window"
 
 # Each mode now leaves its running leg's enable free, so the timer follows each enable into
 # the other leg's synchronizer, which the case values hid before.

@@ -31,7 +31,7 @@ ECO2_SIGNOFF_STEPS := \
 # The project's checks on the 1.2 layouts: the partition of 1.1 and the top changed again
 ECO2_TILE_VARIABLES = TOP_OUT=build/signoff/l2_data_tile_eco2 BANK_OUT=build/signoff/l2_bank_eco \
 	TILE_DEF=$(ECO2_TILE)/l2_data_tile.def BANK_DEF=build/eco/l2_bank/layout/l2_bank.def \
-	BANK_LEF=build/eco/l2_bank/views/l2_bank.lef
+	BANK_LEF=build/eco/l2_bank/views/l2_bank.lef CONSTRAINTS_DIR=$(ECO2_CONSTRAINTS)
 ECO2_SCAN_VARIABLES = SCAN_STAGE=eco2 SCAN_TOP_DB=$(ECO2_TILE)/l2_data_tile.odb \
 	SCAN_TOP_NETLIST=$(ECO2_TILE)/l2_data_tile.v SCAN_TOP_SPEF=$(ECO2_TILE)/l2_data_tile.spef \
 	SCAN_BANK_CHAINS=build/eco/l2_bank/layout/chains.txt SCAN_BANK_NETLIST=build/eco/l2_bank/layout/l2_bank.v \
@@ -59,6 +59,7 @@ eco2_reset_x:
 # Hand-off set of release 1.2: 1.1's changed partition with its views, and the top changed again
 .PHONY: eco2_handoff
 ECO2_HANDOFF_SETTINGS = HANDOFF=build/handoff_1_2 HANDOFF_WORK=build/handoff_1_2_work HANDOFF_RELEASE=1.2 \
+	HANDOFF_CONSTRAINTS=$(ECO2_CONSTRAINTS) \
 	HANDOFF_LAYOUT_l2_bank=$(ECO_BANK) HANDOFF_LAYOUT_l2_data_tile=$(ECO2_TILE) HANDOFF_BANK_VIEWS=$(ECO_BANK_VIEWS) \
 	HANDOFF_RECORDS="$(ECO_BANK)/inputs.md5 $(ECO2_TILE)/inputs.md5" \
 	HANDOFF_NEWER="$(foreach view,$(ECO_HANDOFF_VIEWS),$(view):$(ECO_BANK)/l2_bank.odb $(view):$(ECO_BANK)/l2_bank.spef) \
@@ -70,7 +71,7 @@ ECO2_HANDOFF_SETTINGS = HANDOFF=build/handoff_1_2 HANDOFF_WORK=build/handoff_1_2
 	HANDOFF_ECO="l2_bank=$(ECO_BANK):$(ECO_BANK_START) l2_data_tile=$(ECO2_TILE):$(ECO2_TILE_START)" \
 	HANDOFF_CHAINS=l2_bank=build/l2_bank/place/chains.txt:$(ECO_BANK)/chains.txt
 
-eco2_handoff:
+eco2_handoff: eco2_source
 	@$(MAKE) --no-print-directory handoff handoff_check handoff_check_case $(ECO2_HANDOFF_SETTINGS)
 
 # Picture of the region that the top's second ECO changed: its new cell in the first colour and the
