@@ -341,3 +341,82 @@ late change of release 1.1. Each names the test or run that covers it.
        RTL) and ``make allow_assertion_case``, run record *l2_data_tile: PLL
        leg allow pin asserted*. Without the arming the check fired in 18 of
        24 random starts; with it, in none.
+
+Cases of release 1.2
+--------------------
+
+Five more cases were worked through the plan for the rate mux fix of release
+1.2, a second ECO of the top. Each names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - R18
+     - The fix forces the synchronizer to "the ``ref_clk`` leg is off", but
+       the kit's only flop with a set pin is a scan flop that synthesis does
+       not use, so the reference synthesis stores the complement in
+       clear-type flops. An ECO that swapped in the set flop would fail
+       equivalence on polarity and move two sinks of the ``pll_clk`` root
+       net.
+     - The synchronizer's flops keep their place and clock pins. Their clears
+       move from the tie to the stop flag's net, the first flop's D takes
+       ``ref_enable`` ahead of its inverter, and one new inverter gives the
+       loads the old polarity, as the reference synthesis does.
+     - ``make eco2_equiv`` (proved, and its case with the inverter turned is
+       found), and ``make eco2_rate_mux_window``: the leg's insertion (0.219
+       to 0.236 ns at slow to the gate) and gating hold (+0.145 ns at fast)
+       are the same before and after, run record *ECO of release 1.2*.
+   * - R19
+     - The constraints bound every ``pll_clk`` endpoint of the stop flag with
+       ``set_max_delay`` and a hold false path, whose reason is that the flops'
+       D equals their reset value. The new clear pins would fall under it
+       silently, though after a low stop the same rising edge clocks the
+       synchronizer and starts the release.
+     - In the 1.2 constraints (a patch on a copy) that pair names
+       ``pll_free`` and ``pll_enable``, and the new clears get a pair, a
+       crossing entry and a reason of their own. Removal and recovery come
+       from the layout's delays.
+     - ``make eco2_rate_mux_window`` at slow and fast on the 1.2 top (removal
+       +1.34 and +0.51 ns, recovery +2.76 and +3.56 ns, with uncertainty),
+       and ``make eco2_exception_endpoints``, which lists each endpoint under
+       the line that governs it. The constraints of 1.0.1 and 1.1 stay as
+       released (*Exceptions*, *Stop flag*).
+   * - R20
+     - The patch rules apply every patch in ``eco/`` to one copy in one build
+       tree, so with the fix added there ``make signoff_1_1`` would synthesize
+       the fixed rate mux as 1.1's reference and fail equivalence on the 1.1
+       layout.
+     - The fix is its own patch set, ``eco/1.2/``, applied after 1.1's into
+       ``build/eco2/src`` with its own build tree.
+     - ``make signoff_1_1`` and ``make signoff`` (release 1.2) from one
+       checkout, run record *Release 1.2*
+   * - R21
+     - ``switch_stop`` saw 5 of its 10 leaks without the rate mux probes, which
+       netlist runs lack, the random-start sweep's failing seeds moved when the
+       bench changed, and sign-off's random mutants need not touch the new
+       clear.
+     - The netlist run judges only what it sees at the ports and clock pins, a
+       case runs the sweep on the 1.1 RTL and needs a failing seed, and
+       project cases remove, tie off and misplace the new clear.
+     - ``make eco2_switch_stop_netlist`` and its case (the 1.1 RTL and netlist
+       fail at the ports, 8 of 2,760), ``make eco2_restart_sweep`` (60 of 60
+       seeds pass) and its case (seed 9 fails on 1.1), ``make
+       eco2_clear_cases`` (four mutants fail with the pulse beside the open
+       leg, two of them only with the probes, which is listed).
+   * - R22
+     - A ``pll_clk`` restart inside the stop detector's race window leaves the
+       flag a runt, which clears ``pll_free`` and the ``ref_clk`` leg's
+       release but misses the new clear. The stale pair survives, and the two
+       legs overlap after the ``ref_clk`` leg is forced on again.
+     - The plan's runt and metastable-flag cases include the new clear. The
+       flag's edges reach all seven pins of its net within 0.2 ps, so only the
+       flops' own spread near threshold can split them. What remains is
+       listed with its window.
+     - ``make eco2_rate_mux_window`` on the 1.2 top, the plan's *Stop detector
+       window* (an estimated restart band of -0.27 to -0.10 ns at slow),
+       and the README's known weaknesses.

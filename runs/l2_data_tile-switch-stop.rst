@@ -1,5 +1,5 @@
-l2_data_tile: pll_clk stopped inside a switch (open defect)
-===========================================================
+l2_data_tile: pll_clk stopped inside a switch (fixed in release 1.2)
+====================================================================
 
 A sweep of random power-up states of the tile found a failure that the
 restart runs of ``make rate_restart`` do not reach. Of 60 random starts of
@@ -67,15 +67,46 @@ the rate switch and safe runs all pass.
 Status
 ------
 
-The RTL of release 1.0.1 stays frozen, so the defect is open and listed.
-``make rate_switch_stop`` stays in the project as a failing test. It is left
-out of CI. ``make signoff`` runs it after its steps as a listed miss and
-reports it, without counting it among the steps. The fix touches two flops of the top's
-rate mux and suits an ECO of the top.
+The RTL of release 1.0.1 stays frozen, so the defect is open in 1.0.1 and
+1.1, where ``make rate_switch_stop`` stays a listed miss of ``make
+signoff_1_0_1`` and ``make signoff_1_1``. Release 1.2 fixes it by a second ECO
+of the top with the candidate fix above (run record *ECO of release 1.2*),
+and ``make signoff`` runs the test on the 1.2 sources as one of its steps.
+
+A second stale state
+--------------------
+
+The plan's account of a stop inside a switch (*A stop inside a switch*),
+worked out flop by flop, found a second stale state that the test above does
+not reach. In the switch to ``pll_clk`` the ``pll_clk`` leg may hold "the
+``ref_clk`` leg is on" while that leg closes during the stop. A ``pll_clk``
+that restarts before the stop flag has forced the ``ref_clk`` leg on again
+then opens the ``pll_clk`` leg beside it. Both holds of the test restart too
+late for that. For release 1.2 the test gains a third hold, which restarts
+``pll_clk`` from the ``ref_clk`` rise that raises the flag
+(``eco/1.2/bench_rate_mux.patch``):
+
+============================================= =================== ===================
+``make eco2_rate_switch_stop`` and its case   1.1 RTL             1.2 RTL
+============================================= =================== ===================
+stops and restarts                            92 and 2,760        92 and 2,760
+restarts that fail                            89                  0
+shortest ``l2_clk`` phase                     0.206 ns            4.348 ns
+failing edges of the switch to ``pll_clk``    20 to 37            none
+============================================= =================== ===================
+
+Without the rate-mux probes, as at the ports of the top's netlist, the test
+sees 8 of the 89 leaks (``make eco2_switch_stop_netlist_case``). The fix
+closes the second state too, since the flag now sets the synchronizer to
+"off" and ``pll_free`` needs a fresh "on" after the restart.
 
 What was not run
 ----------------
 
 Each stop edge is tried at one phase of the switch against ``pll_clk``. A stop
-low right after the leaking edge passes only because the simulation has no
-delays. The fix was not timed, proved equivalent or laid out.
+low right after the leaking edge passes in the simulation, which has no
+delays. On the 1.1 layout the timer puts the flag's release at ``pll_free``
+1.3 ns (slow) and 0.5 ns (fast) past the flop's removal limit, so the flop
+stays cleared at that edge, by a margin that no constraint holds. In 1.2 the
+race has no effect (the plan, *A stop inside a switch*). The layout was not
+simulated with delays.

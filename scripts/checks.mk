@@ -27,7 +27,8 @@ reset_x:
 
 # Continuous integration: the function of the RTL with mutants, the partition's flow through
 # placement with its constraints, floorplan, scan and equivalence checks, the tile's
-# constraints on its synthesized netlist, and the four-state reset check. Every step runs,
+# constraints on its synthesized netlist, the four-state reset check, and the rate mux's
+# stops inside a switch and restarts on the 1.2 sources. Every step runs,
 # and the target fails if any step failed.
 CI_OUT := build/ci
 CI_STEPS := \
@@ -41,7 +42,8 @@ CI_STEPS := \
 	"tile constraints|signoff run signoff/l2_data_tile.toml --early build/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_early" \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
-	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case"
+	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case" \
+	"rate mux of 1.2|$(MAKE) --no-print-directory eco2_rate_switch_stop eco2_rate_switch_stop_case eco2_rate_restart"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
