@@ -10,7 +10,7 @@ ECO2_SIGNOFF_STEPS := \
 	"tile extraction|signoff run signoff/l2_data_tile.toml --only slack -j 8 --out build/signoff/l2_data_tile" \
 	"tile ECO of 1.1|$(MAKE) --no-print-directory eco_tile eco_equiv eco_equiv_case" \
 	"tile ECO of 1.1 extraction|signoff run signoff/l2_data_tile_eco.toml --only slack -j 8 --out build/signoff/l2_data_tile_eco" \
-	"tile ECO of 1.2|$(MAKE) --no-print-directory eco2_source eco2_synth eco2_tile eco2_equiv eco2_equiv_case" \
+	"tile ECO of 1.2|$(MAKE) --no-print-directory eco2_source eco2_synth eco2_tile eco2_equiv eco2_equiv_case eco2_wire_changes eco2_wire_changes_case" \
 	"tile ECO of 1.2 sign-off|signoff run signoff/l2_data_tile_eco2.toml -j 8 $(SIGNOFF_ARGS)" \
 	"partition clock tree|$(MAKE) --no-print-directory eco_clock_checks" \
 	"partition views by mode|$(MAKE) --no-print-directory eco_view_arcs" \
@@ -90,3 +90,23 @@ eco2_picture:
 	|| { tail -20 $$folder/picture.log; exit 1; }; \
 	if grep -q 'not usable in non-GUI mode' $$folder/picture.log; then echo "eco2_picture: no marks drawn"; exit 1; fi; \
 	echo "picture $$folder/l2_data_tile_eco2.png of $$area um"
+
+# The top's second ECO must leave every clock net's connections and wires as in 1.1's changed top.
+# Its case moves one wire of a pll_clk leaf in a copy of the DEF, which must fail.
+.PHONY: eco2_wire_changes eco2_wire_changes_case
+eco2_wire_changes:
+	@python3 scripts/def_wire_changes.py $(ECO_TILE)/l2_data_tile.def $(ECO2_TILE)/l2_data_tile.def \
+	> $(ECO2_TILE)/wire_changes.txt || { cat $(ECO2_TILE)/wire_changes.txt; exit 1; }
+	@grep -v -e '^added' -e '^changed' -e '^removed' $(ECO2_TILE)/wire_changes.txt
+	@grep -e '^added' -e '^changed' -e '^removed' $(ECO2_TILE)/wire_changes.txt | tr '\n' ' '; echo
+
+eco2_wire_changes_case:
+	@mkdir -p $(ECO2)/cases
+	@awk -f tests/cases/eco/moved_clock_wire.awk $(ECO2_TILE)/l2_data_tile.def > $(ECO2)/cases/l2_data_tile.def
+	@if cmp -s $(ECO2_TILE)/l2_data_tile.def $(ECO2)/cases/l2_data_tile.def; then \
+	echo "eco2_wire_changes_case: the case moved nothing"; exit 1; fi
+	@if python3 scripts/def_wire_changes.py $(ECO_TILE)/l2_data_tile.def $(ECO2)/cases/l2_data_tile.def \
+	> $(ECO2)/cases/wire_changes.txt; then echo "def_wire_changes passed a moved clock wire"; exit 1; fi
+	@grep -q '^FAIL  1 clock nets changed: clknet_leaf_2_pll_clk' $(ECO2)/cases/wire_changes.txt \
+	|| { cat $(ECO2)/cases/wire_changes.txt; echo "def_wire_changes failed, but not on the moved wire"; exit 1; }
+	@echo "def_wire_changes failed on the moved clock wire, as it must"
