@@ -88,11 +88,12 @@ def literals(names):
 
 
 SUMMARY_KEYS = ("cells_added", "nets_rerouted", "router_markers", "wiring_faults", "antenna_violations")
-CHANGE_FIELDS = {"added": 3, "rerouted": 2, "moved_pin": 2, "decode": 3}
+CHANGE_FIELDS = {"added": 3, "rerouted": 2, "moved_pin": 2, "decode": 3, "stop_net": 3, "tie_net": 2, "d_inverter": 2}
 
 
 def read_eco(level, folder, start):
-    changes = {"added": [], "rerouted": [], "moved_pin": [], "stitched": [], "decode": []}
+    changes = {"added": [], "rerouted": [], "moved_pin": [], "stitched": [], "decode": [], "stop_net": [], "tie_net": [],
+               "d_inverter": []}
     changes_path = os.path.join(folder, "eco_changes.txt")
     if not os.path.isfile(changes_path):
         sys.exit(f"manifest: no {changes_path}")
@@ -185,6 +186,12 @@ def eco_section(ecos, chains):
             lines += literals(changes["moved_pin"])
         for name, polarity in changes["decode"]:
             lines += ["", f"The decode that the ECO changed is net ``{name}``, in {polarity} polarity."]
+        for name, driver in changes["stop_net"]:
+            lines += ["", f"The rate mux's stop flag is net ``{name}``, driven by ``{driver}``."]
+        for name in changes["tie_net"]:
+            lines += ["", f"The clears that the ECO moved came from the tie net ``{name}``."]
+        for name in changes["d_inverter"]:
+            lines += ["", f"The D pin that the ECO moved took the output of inverter ``{name}``, and now takes its input."]
 
         if level not in chains:
             continue
