@@ -61,3 +61,19 @@ l2_data_tile_eco,setup_slack_ns,0.309962
 l2_data_tile_eco,synth_cells,4603
 l2_data_tile_eco,timed_endpoints,15356
 l2_data_tile_eco,wire_length_um,1.22782e+06
+l2_data_tile_eco2,bench_l2_clk_min_phase_ns,4.348
+l2_data_tile_eco2,bench_read_latency_cycles,4
+l2_data_tile_eco2,bench_tile_gbps,14.719
+l2_data_tile_eco2,cell_area_um2,143831
+l2_data_tile_eco2,core_area_um2,1.82556e+07
+l2_data_tile_eco2,die_area_um2,1.84391e+07
+l2_data_tile_eco2,excepted_endpoints,5410
+l2_data_tile_eco2,exceptions,38
+l2_data_tile_eco2,hold_slack_ns,0.077278
+l2_data_tile_eco2,max_delays_ns,8
+l2_data_tile_eco2,period_ns,8.696
+l2_data_tile_eco2,power_mw,123.527
+l2_data_tile_eco2,setup_slack_ns,0.309962
+l2_data_tile_eco2,synth_cells,4600
+l2_data_tile_eco2,timed_endpoints,15362
+l2_data_tile_eco2,wire_length_um,1.22784e+06
