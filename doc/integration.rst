@@ -195,6 +195,15 @@ release 1.0.1, and its timing views are written again from the changed
 layout. ``make eco_handoff`` writes the set of release 1.1 from the changed
 layouts, and its manifest names the ECO.
 
+Release 1.2 changes the top again, on 1.1's changed top: the rate mux's stop
+flag also sets the ``pll_clk`` leg's synchronizer of the ``ref_clk`` leg's
+state to "off". The ECO moves four pins of that synchronizer's two flops and
+adds one inverter. No clock net, port, pin or placed cell moves, and the
+partition is 1.1's, with the same views. The 1.2 constraints differ from
+1.1's only in the stop flag's exceptions (*Exceptions*, *Stop flag*), and the
+set carries them. ``make eco2_handoff`` writes the set of release 1.2 into
+``build/handoff_1_2/``, and its manifest names the ECO of each level.
+
 Hand-off views
 --------------
 

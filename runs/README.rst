@@ -9,7 +9,8 @@ and area is the cell area without macros, fill or decap. The record of each
 run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
 written by ``signoff run --record``, and of each ECO'd level. The clean-checkout release
-runs are in ``release-1.0.rst``, ``release-1.0.1.rst`` and ``release-1.1.rst``.
+runs are in ``release-1.0.rst``, ``release-1.0.1.rst``, ``release-1.1.rst`` and
+``release-1.2.rst``.
 
 Partition ``l2_bank``
 ---------------------
@@ -54,6 +55,7 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 14, shift-mode crossings timed      GDS        +0.260   0      +0.253 / +0.070   0        0     144,998     ``l2_data_tile-shift-crossings.rst``
 15, gating checks, aimed top tree   GDS        +0.313   0      +0.264 / +0.077   0        0     143,768     ``l2_data_tile-top-clock-aim.rst``
 16, ECO of 1.1 on run 15            ECO        +0.310   0      +0.264 / +0.077   0        0     143,826     ``release-1.1-eco.rst``
+17, ECO of 1.2 on run 16            ECO        +0.310   0      +0.264 / +0.077   0        0     143,831     ``release-1.2-eco.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
@@ -65,9 +67,9 @@ is sign-off's whole run with ``--record``, on commit ``1ca2465``. Run 14 is
 the release layout, whose figures come from the whole runs of ``make signoff``. Run 15
 is the layout of release 1.0.1 (rate mux gating checks timed, the top's clock
 tree aimed at the partitions' sinks, one definition a cell in the GDS), and
-run 16 its ECO for release 1.1; the figures of both come from the release
-runs. The tile's GDS merge, the rate mux gating checks, the allow-pin
-assertion and the open defect of a ``pll_clk`` stop inside a switch have
+run 16 its ECO for release 1.1, and run 17 the top's second ECO for release
+1.2; the figures of all three come from the release runs. The tile's GDS merge, the rate mux gating checks, the allow-pin
+assertion and the defect of a ``pll_clk`` stop inside a switch, fixed in 1.2, have
 records of their own (``l2_data_tile-gds-merge.rst``,
 ``l2_data_tile-rate-mux-gating.rst``, ``l2_data_tile-allow-pin.rst``,
 ``l2_data_tile-switch-stop.rst``).
