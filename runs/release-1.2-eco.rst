@@ -68,6 +68,11 @@ found at the synchronizer's output.
 Sign-off's frozen figures
 -------------------------
 
+The figures of this record come from the working build of the scripts of
+commit ``eb04143``. The release run of 1.2 at that commit rebuilt the same
+DEF and GDS byte for byte, and its sign-off of ``l2_data_tile_eco2`` gave the
+same 130 figures but one simulation time (run record *Release 1.2*).
+
 ``[frozen]`` starts from 1.1's changed top and holds its ports, pins, pin
 order, outline, placement and clock tree. Nothing needs an exception.
 

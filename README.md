@@ -28,15 +28,73 @@ in [doc/integration.rst](doc/integration.rst), the timing exceptions in
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 1.1 | `1194b58` | 1.0.1 with `ERROR_ROW` at bank-window offset 0x03, added by ECO to the routed databases of both levels | `make signoff` |
+| 1.2 | `eb04143` | 1.1 with the rate mux's stop inside a switch fixed by a second ECO of the top | `make signoff` |
+| 1.1 | `1194b58` | 1.0.1 with `ERROR_ROW` at bank-window offset 0x03, added by ECO to the routed databases of both levels | `make signoff_1_1` |
 | 1.0.1 | `dd87cb0` | 1.0 with the rate mux leg gates timed, the tile skew margin restored and one definition a cell in the tile GDS | `make signoff_1_0_1` |
 | 1.0 | `f3af247` | the first signed-off release ([runs/release-1.0.rst](runs/release-1.0.rst)) | |
 
 Each release was signed off by one uninterrupted `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of its commit, with the locked
 limits beside the project: both levels rebuilt from the committed scripts, the
-sign-off command at its release bars, and every project check. Later commits
-change only documents and run records.
+sign-off command at its release bars, and every project check. Release 1.2's
+run passed all 25 steps in 4,924 s. Later commits change only documents and
+run records. Releases 1.0.1 and 1.1 are still built and signed off from the
+same checkout by `make signoff_1_0_1` and `make signoff_1_1`, from the
+released sources and constraints and their own patches.
+
+### Release 1.2
+
+Release 1.2 fixes a defect of the rate mux found after release 1.0.1. A
+`pll_clk` that stopped inside a switch to `pll_clk` could leave the `pll_clk`
+leg's synchronizer of the `ref_clk` leg's enable with a stale value, and at
+the restart pass a `pll_clk` pulse beside the open `ref_clk` leg, with `l2_clk`
+low phases down to 0.206 ns against the interface's 3.9 ns. The stop flag now
+also sets that synchronizer to "the `ref_clk` leg is off"
+([runs/l2_data_tile-switch-stop.rst](runs/l2_data_tile-switch-stop.rst), plan
+*A stop inside a switch*). The layouts of 1.1 are frozen, so the fix is a
+second ECO of the top:
+
+- The RTL, bench and constraint changes are their own patch set in
+  `eco/1.2/`, which make applies after 1.1's patches to a copy in
+  `build/eco2/src`. Release 1.1 still builds from its own patches alone.
+- `flow/l2_data_tile/eco_rate_mux.tcl` runs on 1.1's changed top. It finds
+  the synchronizer, the stop flag's net and the inverter ahead of the first
+  flop by query, moves the flops' clears from the tie to the flag's net and
+  the first flop's D ahead of the inverter, and adds one inverter at the
+  output. The flops keep their places and clock pins, and no clock net
+  changes (`make eco2_wire_changes`). The equivalence tool proves the changed
+  top equal to the reference synthesis of the 1.2 sources (`make eco2_equiv`).
+- In the 1.2 constraints the stop flag's bound and hold false path name the
+  flops they were written for, and the new clears have lines, a crossing
+  entry and a reason of their own. Their release meets removal and recovery
+  by +1.34 and +2.76 ns at slow (`make eco2_rate_mux_window`).
+- `make rate_switch_stop`, which failed on every earlier release, passes on
+  the 1.2 sources and is a step of `make signoff` and of `make ci`, with a
+  case that fails on 1.1's rate mux. The test gained a hold that restarts
+  `pll_clk` right after the stop flag, which found a second stale state of
+  1.1 that the fix closes too. The random-start sweep (seeds 1 to 60), the
+  same stops judged at the ports of the changed top's netlist, and mutants of
+  the new clear are steps as well.
+
+`make signoff` builds the layouts of 1.0.1, runs 1.1's ECOs, signs off the
+partition's ECO whole, runs the top's second ECO on 1.1's changed top, signs
+it off as `l2_data_tile_eco2`, and runs every project check on the 1.2
+layouts and sources. The ECO and its figures are in
+[runs/release-1.2-eco.rst](runs/release-1.2-eco.rst), and the release run in
+[runs/release-1.2.rst](runs/release-1.2.rst).
+
+| level | verdict | run |
+|---|---|---|
+| `l2_bank_eco` | SIGNOFF PASS, 31 checks passed, release bars, 623 s | whole run in `make signoff` at `eb04143` |
+| `l2_data_tile_eco2` | SIGNOFF PASS, 32 checks passed, release bars, 3,471 s | whole run in `make signoff` at `eb04143` |
+
+Release 1.2 also closes three points left open in 1.1: the changed
+partition's `safe` and `shift` views are written and held to its full-mode
+views (`make eco_view_arcs`), the tile model's pessimism on the bank ports is
+measured again on the views that 1.1 and 1.2 hand over (integration notes),
+and the partition bench reads `ERROR_ROW` after a response with corrected and
+uncorrectable words together and after scan test and the core reset
+(`make eco2_error_row`).
 
 ### Release 1.1
 
@@ -62,16 +120,17 @@ databases:
   abstract keeps every pin of 1.0.1. `make eco_handoff` writes the hand-off
   set of 1.1 into `build/handoff_1_1/`.
 
-`make signoff` builds the layouts of 1.0.1, takes sign-off's extraction of
-each, runs both ECOs, signs off the partition's ECO whole before the tile's,
-and runs every project check on the changed layouts and patched sources.
+`make signoff_1_1` builds the layouts of 1.0.1, takes sign-off's extraction
+of each, runs both ECOs, signs off the partition's ECO whole before the
+tile's, and runs every project check on the changed layouts and patched
+sources.
 The ECO and its figures are in [runs/release-1.1-eco.rst](runs/release-1.1-eco.rst),
 and the release run in [runs/release-1.1.rst](runs/release-1.1.rst).
 
 | level | verdict | run |
 |---|---|---|
-| `l2_bank_eco` | SIGNOFF PASS, 31 checks passed, release bars, 474 s | whole run in `make signoff` |
-| `l2_data_tile_eco` | SIGNOFF PASS, 32 checks passed, release bars, 3,157 s | whole run in `make signoff` |
+| `l2_bank_eco` | SIGNOFF PASS, 31 checks passed, release bars, 474 s | whole run in `make signoff` at `1194b58` |
+| `l2_data_tile_eco` | SIGNOFF PASS, 32 checks passed, release bars, 3,157 s | whole run in `make signoff` at `1194b58` |
 
 ### Release 1.0.1
 
@@ -93,8 +152,8 @@ points raised on 1.0 ([runs/release-1.0.1.rst](runs/release-1.0.1.rst)):
 
 | level | verdict | run |
 |---|---|---|
-| `l2_bank` | SIGNOFF PASS, 30 checks passed, release bars, 551 s | whole run in `make signoff` |
-| `l2_data_tile` | SIGNOFF PASS, 31 checks passed, release bars, 4,035 s | whole run in `make signoff` |
+| `l2_bank` | SIGNOFF PASS, 30 checks passed, release bars, 551 s | whole run in `make signoff` at `dd87cb0` |
+| `l2_data_tile` | SIGNOFF PASS, 31 checks passed, release bars, 4,035 s | whole run in `make signoff` at `dd87cb0` |
 
 `lock`, `goals` (the outline on `die_area_um2`) and `record` (against
 `runs/signoff.csv`) were judged at every level, and `frozen` at the ECO'd
@@ -104,38 +163,40 @@ ones. Nothing is pending.
 
 Sign-off figures come from `signoff run` in the release runs above, the
 others from the project's own checks in the same runs, named in the last
-column. Figures that rest on the SRAMs' Liberty views are as good as those
+column. The switch-stop row of 1.0.1 and 1.1 is the test as release 1.2 runs
+it, on their rate mux. Figures that rest on the SRAMs' Liberty views are as good as those
 views, which the kit ships for all three corners.
 
-| target | specification | release 1.0.1 | release 1.1 | source |
-|---|---|---|---|---|
-| throughput, all four banks | 14.7 GB/s | 14.72 GB/s | 14.72 GB/s | testbench `+test=workload` |
-| read latency | at most 7 cycles | 4 cycles | 4 cycles | testbench, every run |
-| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
-| requests or ring writes lost or repeated in rate switches | none | none | none | testbench `+test=rate_switch` |
-| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | +0.497 / +5.86 / +13.26 ns | partition sign-off |
-| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.065 ns | partition sign-off |
-| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.313 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.59 ns | tile sign-off |
-| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | tile sign-off |
-| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | tile sign-off |
-| tile setup, full / safe / shift, slow, flat | at least 0 | +0.217 / +2.292 / +3.594 ns | +0.214 / +2.292 / +3.492 ns | `make flat_timing` |
-| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.270 / +0.065 ns | `make flat_timing` |
-| partition utilization | 53% | 53.1% | 53.1% | partition sign-off, `make partition_utilization` |
-| channels between partitions | at most 30 um | 20 um | 20 um | `make channel_width` |
-| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.784 / 3.635 ns | 3.811 / 3.661 ns | `make clock_skew` |
-| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.498 ns (1.474 ns) | 1.525 ns (1.500 ns) | `make clock_skew` (`make check_clock`) |
-| skew across the tile, slow with OCV | at most 0.7 ns | 0.471 ns | 0.495 ns | `make clock_skew` |
-| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.281 ns (0.215 ns) | 0.304 ns (0.242 ns) | `make clock_skew` (`make check_clock`) |
-| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.047 ns | `make clock_skew` |
-| static IR drop, partition share | at most 1.5% | 0.045% | 0.045% | partition sign-off |
-| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 1.34% (16.0 mV) | tile sign-off |
-| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | sign-off goals |
-| cells, partition (four placed) | about 16,000 each | 10,804 synthesized, 18,090 placed | 10,903 synthesized, 18,138 placed | partition sign-off |
-| cells, top's own | about 14,000 | 4,608 synthesized, 9,375 placed | 4,603 synthesized, 9,380 placed | tile sign-off |
-| DRC and LVS, partition | clean | clean (kit deck with extra rules) | clean | partition sign-off |
-| DRC and LVS, tile | clean | clean (kit deck with extra rules) | clean | tile sign-off |
+| target | specification | release 1.0.1 | release 1.1 | release 1.2 | source |
+|---|---|---|---|---|---|
+| throughput, all four banks | 14.7 GB/s | 14.72 GB/s | 14.72 GB/s | 14.72 GB/s | testbench `+test=workload` |
+| read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
+| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | 4.348 ns | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
+| core-clock phase with `pll_clk` stopped at every edge of a switch, 2,760 restarts | at least 3.9 ns | 0.206 ns (fails) | 0.206 ns (fails) | 4.348 ns | `make rate_switch_stop` (1.2: `make eco2_rate_switch_stop`) |
+| requests or ring writes lost or repeated in rate switches | none | none | none | none | testbench `+test=rate_switch` |
+| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | +0.497 / +5.86 / +13.26 ns | +0.497 / +5.86 / +13.26 ns | partition sign-off |
+| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.065 ns | +0.065 ns | partition sign-off |
+| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.313 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.54 ns | tile sign-off |
+| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | tile sign-off |
+| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | +0.143 / +0.136 ns | tile sign-off |
+| tile setup, full / safe / shift, slow, flat | at least 0 | +0.217 / +2.292 / +3.594 ns | +0.214 / +2.292 / +3.492 ns | +0.214 / +2.292 / +3.492 ns | `make flat_timing` |
+| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.270 / +0.065 ns | `make flat_timing` |
+| partition utilization | 53% | 53.1% | 53.1% | 53.1% | partition sign-off, `make partition_utilization` |
+| channels between partitions | at most 30 um | 20 um | 20 um | 20 um | `make channel_width` |
+| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.784 / 3.635 ns | 3.811 / 3.661 ns | 3.816 / 3.662 ns | `make clock_skew` |
+| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.498 ns (1.474 ns) | 1.525 ns (1.500 ns) | 1.525 ns (1.500 ns) | `make clock_skew` (`make check_clock`) |
+| skew across the tile, slow with OCV | at most 0.7 ns | 0.471 ns | 0.495 ns | 0.495 ns | `make clock_skew` |
+| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.281 ns (0.215 ns) | 0.304 ns (0.242 ns) | 0.304 ns (0.242 ns) | `make clock_skew` (`make check_clock`) |
+| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.047 ns | 0.047 ns | `make clock_skew` |
+| static IR drop, partition share | at most 1.5% | 0.045% | 0.045% | 0.045% | partition sign-off |
+| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 1.34% (16.0 mV) | 1.34% (16.0 mV) | tile sign-off |
+| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | sign-off goals |
+| cells, partition (four placed) | about 16,000 each | 10,804 synthesized, 18,090 placed | 10,903 synthesized, 18,138 placed | 10,903 synthesized, 18,138 placed | partition sign-off |
+| cells, top's own | about 14,000 | 4,608 synthesized, 9,375 placed | 4,603 synthesized, 9,380 placed | 4,600 synthesized, 9,381 placed | tile sign-off |
+| DRC and LVS, partition | clean | clean (kit deck with extra rules) | clean | clean | partition sign-off |
+| DRC and LVS, tile | clean | clean (kit deck with extra rules) | clean | clean | tile sign-off |
 
-The tile skew keeps 0.23 ns of margin in 1.0.1 and 0.21 ns after the ECO.
+The tile skew keeps 0.23 ns of margin in 1.0.1 and 0.21 ns after the ECOs.
 The worst hold is +0.065 ns in the partition and flat, and +0.077 ns at the
 tile.
 
@@ -146,28 +207,41 @@ each for a test that failed on the frozen design (design review, cases C1
 and C3): the rate mux got a stop detector cleared by the level of `pll_clk`,
 and the reset of `RATE` and `CAPTURE` is held off in test mode.
 `FAIL_LOG_DEPTH` is 6, the largest depth allowed, which brings the partition
-nearest its cell estimate (plan, *Collar, ECC and clock gates*). Release 1.1
-changes the design by ECO only.
+nearest its cell estimate (plan, *Collar, ECC and clock gates*). Releases 1.1
+and 1.2 change the design by ECO only.
 
-Open defect: a `pll_clk` that stops high in the period after the `ref_clk`
-leg's enable falls, during a switch to `pll_clk`, can on restart pass a
-`pll_clk` pulse beside the open `ref_clk` leg, with `l2_clk` low phases down
-to 0.206 ns. It breaks the interface's 3.9 ns bound. `make rate_switch_stop`
-(`+test=switch_stop`) shows it on every release and stays as a failing test,
-which `make signoff` runs and reports as a listed miss after its steps. The
-cause and a candidate fix (two flops of the top's rate mux, suited to an ECO)
-are in [runs/l2_data_tile-switch-stop.rst](runs/l2_data_tile-switch-stop.rst).
-It is not fixed in 1.0.1, whose RTL stays frozen, nor in 1.1.
+Fixed in release 1.2: a `pll_clk` that stopped inside a switch to `pll_clk`
+could, on restart, pass a `pll_clk` pulse beside the open `ref_clk` leg, with
+`l2_clk` low phases down to 0.206 ns. It broke the interface's 3.9 ns bound on
+releases 1.0, 1.0.1 and 1.1, where `make rate_switch_stop` stays a listed miss
+of `make signoff_1_0_1` and `make signoff_1_1`. On the 1.2 sources the test
+passes, 0 of 2,760 restarts failing, in the release run
+([runs/release-1.2.rst](runs/release-1.2.rst)).
 
 Known weaknesses:
 
-- The stop detector can race a `pll_clk` restart edge that comes within
-  about 0.5 ns of the 4th `ref_clk` edge of a low stop of 60 to 80 ns, with
-  the `pll_clk` leg on, and then puts a runt on `l2_clk` (plan, *Stop
-  detector window*). No simulation can show it. Its crossings are listed for
-  sign-off as scheme `other`, which sign-off takes on their reason alone.
-- The allow-pin assertion reaches inside the rate mux, so it runs in the
-  project's RTL runs and not in sign-off's bench, netlist runs or mutants.
+- The stop detector can race a `pll_clk` restart edge near the 4th `ref_clk`
+  edge of a low stop of 60 to 80 ns, with the `pll_clk` leg on, and then puts
+  a runt on `l2_clk` (plan, *Stop detector window*): a restart from -0.27 to
+  +0.49 ns around that edge at slow, -0.11 to +0.21 ns at fast, on release
+  1.2, whose two new loads on the flag widen it by 0.05 ns. No simulation can
+  show it. Its crossings are listed for sign-off as scheme `other`, which
+  sign-off takes on their reason alone.
+- A runt stop flag from that race could clear `pll_free` and the `ref_clk`
+  leg's release but miss the new clear of 1.2, and leave the stale pair of
+  1.1 in place after a high stop inside a switch. The flag reaches all its
+  pins within 0.2 ps, so only the flops' spread near threshold can split it:
+  an estimated restart band of -0.27 to -0.10 ns at slow (-0.11 to -0.03 ns
+  at fast), not simulated.
+- The allow-pin assertion and two of the four mutants of the new clear need
+  probes inside the rate mux, so they run in the project's RTL runs and not
+  in sign-off's bench, netlist runs or mutants. Without the probes those two
+  mutants pass `switch_stop`. Sign-off's bench takes at most 12 runs, all
+  used, so `+test=switch_stop` runs only in the project's own RTL and netlist
+  runs.
+- The reference synthesis of the 1.2 constraints reports -0.88 ns on the stop
+  flag's path to the leg gate's allow pin, which the layout's case values
+  hold. It serves only as the golden netlist of the equivalence check.
 - Sign-off still counts the codec output gate (tile) as a surviving mutant,
   since it runs RTL only. At a release the partition's own bench does not
   count, so partition mutants show as survivors there too.
@@ -179,13 +253,17 @@ Known weaknesses:
   path is about 0.09 ns below flat timing, and on an allowance for global
   routes measured on this floorplan.
 - The tile's timing model cannot carry `l2_clk` as a clock and is
-  pessimistic on the bank ports by 0.07 to 0.26 ns (integration notes, on
-  release 1.0). The max and min RC extractions of the hand-off set are the
-  nominal one with capacitance scaled, as sign-off scales it.
-- The ECO's new tests cannot make a response with both corrected and
-  uncorrectable bits, and no test reads `ERROR_ROW` after scan test.
+  pessimistic on the bank ports by 0.06 to 0.28 ns (integration notes, on
+  releases 1.0.1 to 1.2). The max and min RC extractions of the hand-off set
+  are the nominal one with capacitance scaled, as sign-off scales it.
+- The ERROR_ROW tests of 1.2 run on the partition bench only. Scan is
+  imitated there by loading the register's flops, since the RTL has no
+  chains, and the clock is stretched rather than stopped for the reset in
+  test mode.
 - The scan capture check compares its response against a pure shift and a
   repeat, not against an ATPG prediction, and runs without delays.
+- No layout holds spare cells, so the next change that needs a gate again
+  needs a new cell (run record *ECO of release 1.2*).
 
 ## Building
 
@@ -198,14 +276,18 @@ goes through `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check |
+| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 sources |
 | `make DESIGN=l2_bank all` | the partition from synthesis to GDS, picture and hand-off views |
 | `make DESIGN=l2_data_tile all` | the tile, on the partition's views |
-| `make signoff` | release 1.1: the layouts of 1.0.1, both ECOs, sign-off of the ECO'd levels and the project's own checks |
+| `make signoff` | release 1.2: the layouts of 1.0.1, 1.1's ECOs, the top's second ECO, sign-off of `l2_bank_eco` and `l2_data_tile_eco2` and the project's own checks |
+| `make signoff_1_1` | release 1.1: the layouts of 1.0.1, both ECOs, sign-off of the ECO'd levels and the project's own checks |
 | `make signoff_1_0_1` | release 1.0.1: both levels rebuilt and signed off, with the project's own checks |
 | `make eco_bank eco_bank_views eco_tile eco_equiv` | the ECO of each level on its released layout, the changed partition's views, and equivalence with the reference synthesis |
-| `make eco_handoff` | the hand-off set of 1.1 in `build/handoff_1_1/`, and its read-back |
-| `make rate_switch_stop` | `pll_clk` stopped at every edge of a rate switch: fails on the open defect |
+| `make eco2_tile eco2_equiv eco2_wire_changes` | the top's second ECO on 1.1's changed top, its equivalence with the 1.2 reference synthesis, and its wire changes |
+| `make eco_handoff`, `make eco2_handoff` | the hand-off set of 1.1 in `build/handoff_1_1/` or of 1.2 in `build/handoff_1_2/`, and its read-back |
+| `make rate_switch_stop` | `pll_clk` stopped at every edge of a rate switch, on the released RTL: fails on the defect that 1.2 fixes |
+| `make eco2_rate_switch_stop eco2_restart_sweep eco2_switch_stop_netlist` | the same stops, the random-start sweep and the stops judged at the ports, on the 1.2 sources and netlist |
+| `make eco2_rate_mux_window` | the release of the new clear, the leg's insertion and gating hold, and the detector window, on 1.1's and 1.2's tops |
 | `make handoff handoff_check` | the hand-off set in `build/handoff/`, and its read-back |
 | `make exception_endpoints` | the endpoints under every timing exception, by level and mode |
 | `make DESIGN=l2_bank view_arcs` | the partition's full-mode views against those of the other modes |
