@@ -58,8 +58,38 @@ netlist, judged at the ports and clock pins only.
 Release 1.1 from the same checkout
 ----------------------------------
 
-``make signoff_1_1 SIGNOFF_ARGS=--release`` runs in the same checkout after
-the run above. Its result is added here when it ends.
+After the run above, ``make signoff_1_1 SIGNOFF_ARGS=--release`` ran in the
+same checkout and build (3,942 s). It synthesizes and signs off release 1.1
+from 1.1's patches and the released constraints alone, so the patch set of
+1.2 does not reach it::
+
+    pass  partition layout (2 s)
+    pass  partition extraction (38 s)
+    pass  partition ECO (15 s)
+    pass  partition ECO sign-off (524 s)
+            SIGNOFF PASS l2_bank_eco: 31 passed; not applicable: rebuilt, levels, faults
+    pass  tile layout (1 s)
+    pass  tile extraction (47 s)
+    pass  tile ECO (39 s)
+    pass  tile ECO sign-off (2923 s)
+            SIGNOFF PASS l2_data_tile_eco: 32 passed; not applicable: rebuilt, faults
+    pass  partition clock tree (2 s)
+    pass  tile checks (36 s)
+    pass  tile check cases (23 s)
+    pass  scan flush (16 s)
+    pass  scan capture (131 s)
+    pass  rate mux restarts (15 s)
+    pass  four-state reset (0 s)
+    pass  timing exceptions (20 s)
+    pass  hand-off views (107 s)
+    miss  pll_clk stopped in a switch (listed, log build/signoff_steps_1_1/pll_clk_stopped_in_a_switch.log)
+            switch stops: 92 stops, 1840 restarts, 27 errors
+            rate_switch_stop: FAIL (log build/rate_switch_stop/switch_stop.log)
+    17 passed, 0 failed
+
+The listed miss runs the released bench, without the hold that 1.2's bench
+adds, on 1.1's rate mux. The layouts that the steps found built were not
+rebuilt, since their inputs had not changed.
 
 Points of the release
 ---------------------
@@ -100,5 +130,5 @@ the clears rest on the timer's figures and an estimate (plan, *Stop detector
 window*). ``+test=switch_stop`` is not in sign-off's bench, which takes at
 most 12 runs, all used; the project runs it on the RTL and on the changed
 top's netlist. The ERROR_ROW tests run on the partition bench only, with scan
-imitated. ``make signoff_1_0_1`` was not run as a whole at this commit; its
-layouts are those that the run above rebuilt first.
+imitated. ``make signoff_1_0_1`` was not run as a whole at this commit. Its layouts
+are those that the run above rebuilt first, from the released constraints.

@@ -37,7 +37,8 @@ Each release was signed off by one uninterrupted `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of its commit, with the locked
 limits beside the project: both levels rebuilt from the committed scripts, the
 sign-off command at its release bars, and every project check. Release 1.2's
-run passed all 25 steps in 4,924 s. Later commits change only documents and
+run passed all 25 steps in 4,924 s, and `make signoff_1_1` then passed its
+17 steps in the same checkout, with its listed miss. Later commits change only documents and
 run records. Releases 1.0.1 and 1.1 are still built and signed off from the
 same checkout by `make signoff_1_0_1` and `make signoff_1_1`, from the
 released sources and constraints and their own patches.
