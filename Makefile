@@ -267,3 +267,4 @@ include eco/1.2/window.mk
 include eco/1.2/views.mk
 include eco/1.2/error_tests.mk
 include eco/1.2/release.mk
+include grade125/grade.mk
