@@ -48,7 +48,7 @@ scan_files = printf '%s\n' $(SCAN_CELLS) $(1) $(2) scripts/scan_flush/tb_scan_fl
 
 # netlist from X with the cells' paths and checks off: $(call simulate_flush,INCLUDE_DIR,FILE_LIST,LOG)
 simulate_flush = $(SIMULATOR_TOOL) sim -nospecify -DFUNCTIONAL -I$(1) -f $(2) --top tb_scan_flush \
-	--seed 1 --threads $(THREADS) > $(3) 2>&1
+	--seed 1 --threads $(THREADS) $(SIM_ARGS) > $(3) 2>&1
 
 # Flush of all 64 chains through the codec, each chain's length seen at scan_out, and scan_out
 # held low in windows out of test mode.
@@ -171,7 +171,7 @@ scan_capture_files = printf '%s\n' $(SCAN_CELLS) $(SCAN_MODEL) $(1) $(2) scripts
 
 # $(call simulate_capture,INCLUDE_DIR,FILE_LIST,LOG,PLUSARGS)
 simulate_capture = $(SIMULATOR_TOOL) sim -nospecify -DFUNCTIONAL -I$(1) -f $(2) --top tb_scan_capture \
-	--seed 1 --threads $(THREADS) $(4) > $(3) 2>&1
+	--seed 1 --threads $(THREADS) $(4) $(SIM_ARGS) > $(3) 2>&1
 
 scan_capture: SHELL := /bin/bash
 scan_capture:
