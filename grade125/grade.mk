@@ -12,6 +12,7 @@
 G125 := build/g125
 G125_SRC := $(G125)/src
 G125_WORK := $(G125)/work
+G125_STAGING := $(G125)/staging
 G125_PATCHES = $(sort $(wildcard grade125/*.patch))
 G125_FILES = $(G125_PATCHES) grade125/settings.tcl grade125/post_route.tcl
 # what the copy takes from this checkout besides the 1.2 sources
@@ -20,7 +21,7 @@ G125_TREE := Makefile flow scripts tools tests eco grade125
 # The copy's make: $(call g125_make,TARGETS AND VARIABLES)
 g125_make = $(MAKE) --no-print-directory -C $(G125_SRC) $(1)
 
-# The copy is made afresh when a 1.2 source, a grade file or a file of the tree changes content.
+# The copy is made afresh in a staging folder, and only the files that differ are replaced, when a 1.2 source, a grade file or a file of the tree changes content.
 # Stages in the copy rerun only when their own inputs change, as in this checkout.
 $(G125)/source/inputs.md5: $(ECO2)/source/patched FORCE
 	@mkdir -p $(@D)
@@ -30,18 +31,20 @@ $(G125)/source/inputs.md5: $(ECO2)/source/patched FORCE
 g125_source: $(G125)/source/patched
 $(G125)/source/patched: $(G125)/source/inputs.md5
 	@echo "sources of the 125 MHz grade in $(G125_SRC)"
-	@rm -rf $(G125_SRC) $@ $(@D)/patch.log
-	@mkdir -p $(G125_SRC) $(G125_WORK)
-	@cp -r $(G125_TREE) $(G125_SRC)/
-	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_SRC)/constraints $(G125_SRC)/
-	@cp grade125/settings.tcl $(G125_SRC)/flow/lib/grade.tcl
-	@cp grade125/post_route.tcl $(G125_SRC)/flow/lib/post_route.tcl
+	@rm -rf $(G125_STAGING) $@ $(@D)/patch.log
+	@mkdir -p $(G125_STAGING) $(G125_WORK)
+	@cp -r $(G125_TREE) $(G125_STAGING)/
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_SRC)/constraints $(G125_STAGING)/
+	@cp grade125/settings.tcl $(G125_STAGING)/flow/lib/grade.tcl
+	@cp grade125/post_route.tcl $(G125_STAGING)/flow/lib/post_route.tcl
 	@for file in $(G125_PATCHES); do echo "$$file" >> $(@D)/patch.log; \
-	patch -d $(G125_SRC) -p1 --no-backup-if-mismatch -F0 --forward -i $(CURDIR)/$$file \
+	patch -d $(G125_STAGING) -p1 --no-backup-if-mismatch -F0 --forward -i $(CURDIR)/$$file \
 	< /dev/null >> $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$$file does not apply"; exit 1; }; done
-	@rejects=$$(find $(G125_SRC) -name '*.rej'); \
+	@rejects=$$(find $(G125_STAGING) -name '*.rej'); \
 	if [ -n "$$rejects" ]; then echo "rejects left in the grade's sources:" $$rejects; exit 1; fi
-	@ln -s ../work $(G125_SRC)/build
+	@ln -s ../work $(G125_STAGING)/build
+	@mkdir -p $(G125_SRC) && rsync -rl --checksum --delete $(G125_STAGING)/ $(G125_SRC)/
+	@rm -rf $(G125_STAGING)
 	@cp $< $@
 	@echo "$(words $(G125_PATCHES)) patches of the grade applied: $(notdir $(G125_PATCHES))"
 
