@@ -14,6 +14,21 @@ l2_bank,setup_slack_ns,0.527832
 l2_bank,synth_cells,10804
 l2_bank,timed_endpoints,21432
 l2_bank,wire_length_um,1.84631e+06
+l2_bank_125,bench_l2_clk_min_phase_ns,4
+l2_bank_125,bench_read_latency_cycles,4
+l2_bank_125,bench_tile_gbps,16
+l2_bank_125,cell_area_um2,357970
+l2_bank_125,core_area_um2,1.96576e+06
+l2_bank_125,die_area_um2,1.99062e+06
+l2_bank_125,excepted_endpoints,0
+l2_bank_125,exceptions,5
+l2_bank_125,hold_slack_ns,0.137486
+l2_bank_125,period_ns,8
+l2_bank_125,power_mw,30.6133
+l2_bank_125,setup_slack_ns,0.100695
+l2_bank_125,synth_cells,10752
+l2_bank_125,timed_endpoints,21531
+l2_bank_125,wire_length_um,1.85109e+06
 l2_bank_eco,bench_l2_clk_min_phase_ns,4.348
 l2_bank_eco,bench_read_latency_cycles,4
 l2_bank_eco,bench_tile_gbps,14.719
