@@ -60,6 +60,22 @@ l2_data_tile,setup_slack_ns,0.312545
 l2_data_tile,synth_cells,4608
 l2_data_tile,timed_endpoints,15356
 l2_data_tile,wire_length_um,1.22753e+06
+l2_data_tile_125,bench_l2_clk_min_phase_ns,4
+l2_data_tile_125,bench_read_latency_cycles,4
+l2_data_tile_125,bench_tile_gbps,16
+l2_data_tile_125,cell_area_um2,144263
+l2_data_tile_125,core_area_um2,1.82556e+07
+l2_data_tile_125,die_area_um2,1.84391e+07
+l2_data_tile_125,excepted_endpoints,5406
+l2_data_tile_125,exceptions,38
+l2_data_tile_125,hold_slack_ns,0.06936
+l2_data_tile_125,max_delays_ns,7
+l2_data_tile_125,period_ns,8
+l2_data_tile_125,power_mw,129.644
+l2_data_tile_125,setup_slack_ns,0.69348
+l2_data_tile_125,synth_cells,4611
+l2_data_tile_125,timed_endpoints,15360
+l2_data_tile_125,wire_length_um,1.22631e+06
 l2_data_tile_eco,bench_l2_clk_min_phase_ns,4.348
 l2_data_tile_eco,bench_read_latency_cycles,4
 l2_data_tile_eco,bench_tile_gbps,14.719
