@@ -22,6 +22,12 @@ proc where {pin} {
     return top
 }
 
+# With FLAT_REPORTS set, the failing endpoints are also written there as reports.
+if {[info exists ::env(FLAT_REPORTS)] && $::env(FLAT_REPORTS) ne ""} {
+    source [file join [file dirname [info script]] failing_endpoints.tcl]
+    write_failing_endpoints $::env(FLAT_REPORTS) $::env(CORNER)
+}
+
 set failures 0
 foreach side {max min} check {setup hold} {
     set paths [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]

@@ -1,7 +1,8 @@
 # Sarria-MBIST: L2 data-array tile
 
 The L2 data-array tile of a radiation-tolerant quad-core space processor, in
-IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C). It stores four banks of
+IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C), with a 125 MHz grade of
+the same design in release 2.0. It stores four banks of
 512 rows of 256 data bits with SEC-DED, tests its 20 SRAMs at speed with a
 programmable March BIST, and carries full scan behind an 8-channel XOR codec.
 One hardened bank partition, `l2_bank`, is placed four times under the top
@@ -28,7 +29,8 @@ in [doc/integration.rst](doc/integration.rst), the timing exceptions in
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 1.2 | `eb04143` | 1.1 with the rate mux's stop inside a switch fixed by a second ECO of the top | `make signoff` |
+| 2.0 (not yet released) | | the 125 MHz grade: the 1.2 sources laid out again with `pll_clk` at 8.0 ns (section below) | `make signoff` |
+| 1.2 | `eb04143` | 1.1 with the rate mux's stop inside a switch fixed by a second ECO of the top | `make signoff_1_2` (`make signoff` at `eb04143`) |
 | 1.1 | `1194b58` | 1.0.1 with `ERROR_ROW` at bank-window offset 0x03, added by ECO to the routed databases of both levels | `make signoff_1_1` |
 | 1.0.1 | `dd87cb0` | 1.0 with the rate mux leg gates timed, the tile skew margin restored and one definition a cell in the tile GDS | `make signoff_1_0_1` |
 | 1.0 | `f3af247` | the first signed-off release ([runs/release-1.0.rst](runs/release-1.0.rst)) | |
@@ -42,6 +44,39 @@ run passed all 25 steps in 4,924 s, and `make signoff_1_1` then passed its
 run records. Releases 1.0.1 and 1.1 are still built and signed off from the
 same checkout by `make signoff_1_0_1` and `make signoff_1_1`, from the
 released sources and constraints and their own patches.
+
+### Release 2.0: the 125 MHz grade (in progress)
+
+The grade is the design of release 1.2 laid out again from synthesis with
+`pll_clk` at 8.0 ns, a drop-in with the same ports, pin order, outline,
+macros, modes and behaviour. Its sources are 1.2's copy with the grade's own
+patches and settings in [grade125/](grade125/), built in `build/g125`
+(`make g125_source`), so every 1.x target still builds its layouts from its
+own files. The grade's constraints differ from 1.2's in the period (8.0 ns,
+0.24 ns setup uncertainty), the tile's bank budget (3.2 ns), every crossing
+bound (7.0 ns), and the partition's bank ports, which now count from its clock
+pin, as the controller's `l2_clk` does. The flow adds a setup and hold repair
+on the routed layout's own extraction, and fixes the partition at 260 rows.
+
+Both levels are signed off in the working build (commit `7154c8e` onwards for
+the layouts; figures from the runs named):
+
+| level | verdict | run |
+|---|---|---|
+| `l2_bank_125` | SIGNOFF PASS, 31 checks passed, 640 s | whole run, working build of the layouts at `7154c8e` |
+| `l2_data_tile_125` | SIGNOFF PASS, 32 checks passed, levels and record judged | whole run, same build |
+
+The project's own checks on the 2.0 layouts and sources (`make g125_checks`:
+clock tree, views, tile checks with flat timing, scan flush and capture, rate
+mux restarts, stops inside a switch, random starts, ERROR_ROW, four-state
+reset, exception endpoints, hand-off set, rate mux window, `l2_clk` phases,
+SRAM clock plan) pass, each with its case. The release run (one uninterrupted
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout, then
+`make signoff_1_2` in the same checkout) has not been made yet, so 2.0 is not
+released. Run records: [start at 8.0 ns](runs/l2_data_tile-125-start.rst),
+[layouts](runs/l2_data_tile-125-layout.rst),
+[clocks](runs/l2_data_tile-125-clocks.rst),
+[SRAM clock plan](runs/l2_bank-125-sram-clock.rst).
 
 ### Release 1.2
 
@@ -168,34 +203,34 @@ column. The switch-stop row of 1.0.1 and 1.1 is the test as release 1.2 runs
 it, on their rate mux. Figures that rest on the SRAMs' Liberty views are as good as those
 views, which the kit ships for all three corners.
 
-| target | specification | release 1.0.1 | release 1.1 | release 1.2 | source |
-|---|---|---|---|---|---|
-| throughput, all four banks | 14.7 GB/s | 14.72 GB/s | 14.72 GB/s | 14.72 GB/s | testbench `+test=workload` |
-| read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
-| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | 4.348 ns | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
-| core-clock phase with `pll_clk` stopped at every edge of a switch, 2,760 restarts | at least 3.9 ns | 0.206 ns (fails) | 0.206 ns (fails) | 4.348 ns | `make rate_switch_stop` (1.2: `make eco2_rate_switch_stop`) |
-| requests or ring writes lost or repeated in rate switches | none | none | none | none | testbench `+test=rate_switch` |
-| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | +0.497 / +5.86 / +13.26 ns | +0.497 / +5.86 / +13.26 ns | partition sign-off |
-| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.065 ns | +0.065 ns | partition sign-off |
-| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.313 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.54 ns | tile sign-off |
-| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | tile sign-off |
-| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | +0.143 / +0.136 ns | tile sign-off |
-| tile setup, full / safe / shift, slow, flat | at least 0 | +0.217 / +2.292 / +3.594 ns | +0.214 / +2.292 / +3.492 ns | +0.214 / +2.292 / +3.492 ns | `make flat_timing` |
-| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.270 / +0.065 ns | `make flat_timing` |
-| partition utilization | 53% | 53.1% | 53.1% | 53.1% | partition sign-off, `make partition_utilization` |
-| channels between partitions | at most 30 um | 20 um | 20 um | 20 um | `make channel_width` |
-| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.784 / 3.635 ns | 3.811 / 3.661 ns | 3.816 / 3.662 ns | `make clock_skew` |
-| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.498 ns (1.474 ns) | 1.525 ns (1.500 ns) | 1.525 ns (1.500 ns) | `make clock_skew` (`make check_clock`) |
-| skew across the tile, slow with OCV | at most 0.7 ns | 0.471 ns | 0.495 ns | 0.495 ns | `make clock_skew` |
-| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.281 ns (0.215 ns) | 0.304 ns (0.242 ns) | 0.304 ns (0.242 ns) | `make clock_skew` (`make check_clock`) |
-| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.047 ns | 0.047 ns | `make clock_skew` |
-| static IR drop, partition share | at most 1.5% | 0.045% | 0.045% | 0.045% | partition sign-off |
-| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 1.34% (16.0 mV) | 1.34% (16.0 mV) | tile sign-off |
-| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | sign-off goals |
-| cells, partition (four placed) | about 16,000 each | 10,804 synthesized, 18,090 placed | 10,903 synthesized, 18,138 placed | 10,903 synthesized, 18,138 placed | partition sign-off |
-| cells, top's own | about 14,000 | 4,608 synthesized, 9,375 placed | 4,603 synthesized, 9,380 placed | 4,600 synthesized, 9,381 placed | tile sign-off |
-| DRC and LVS, partition | clean | clean (kit deck with extra rules) | clean | clean | partition sign-off |
-| DRC and LVS, tile | clean | clean (kit deck with extra rules) | clean | clean | tile sign-off |
+| target | specification | release 1.0.1 | release 1.1 | release 1.2 | 2.0 at 8.0 ns (working build) | source |
+|---|---|---|---|---|---|---|
+| throughput, all four banks | 14.7 GB/s (2.0: 15.99 GB/s) | 14.72 GB/s | 14.72 GB/s | 14.72 GB/s | 16.0 GB/s (spec 15.99) | testbench `+test=workload` |
+| read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
+| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | 4.348 ns | 4.000 ns in the bench; 3.985 ns at the pin from the layout (3.745 ns cross-derated, listed) | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
+| core-clock phase with `pll_clk` stopped at every edge of a switch, 2,760 restarts | at least 3.9 ns | 0.206 ns (fails) | 0.206 ns (fails) | 4.348 ns | 4.000 ns, 0 of 2,940 restarts fail | `make rate_switch_stop` (1.2: `make eco2_rate_switch_stop`) |
+| requests or ring writes lost or repeated in rate switches | none | none | none | none | none | testbench `+test=rate_switch` |
+| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | +0.497 / +5.86 / +13.26 ns | +0.497 / +5.86 / +13.26 ns | +0.101 / +6.04 / +13.44 ns | partition sign-off |
+| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.065 ns | +0.065 ns | +0.137 ns | partition sign-off |
+| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.313 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.54 ns | +0.693 / +2.33 / +1.62 ns | tile sign-off |
+| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.069 ns (shift, fast) | tile sign-off |
+| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | +0.143 / +0.136 ns | +0.189 / +0.132 ns (flow extraction) | tile sign-off |
+| tile setup, full / safe / shift, slow, flat | at least 0 | +0.217 / +2.292 / +3.594 ns | +0.214 / +2.292 / +3.492 ns | +0.214 / +2.292 / +3.492 ns | +0.100 / +1.393 / +1.104 ns | `make flat_timing` |
+| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.248 / +0.070 ns | `make flat_timing` |
+| partition utilization | 53% | 53.1% | 53.1% | 53.1% | 52.8% | partition sign-off, `make partition_utilization` |
+| channels between partitions | at most 30 um | 20 um | 20 um | 20 um | 20 um | `make channel_width` |
+| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.784 / 3.635 ns | 3.811 / 3.661 ns | 3.816 / 3.662 ns | 3.921 / 3.825 ns | `make clock_skew` |
+| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.498 ns (1.474 ns) | 1.525 ns (1.500 ns) | 1.525 ns (1.500 ns) | 1.523 ns (1.506 ns) | `make clock_skew` (`make check_clock`) |
+| skew across the tile, slow with OCV | at most 0.7 ns | 0.471 ns | 0.495 ns | 0.495 ns | 0.530 ns | `make clock_skew` |
+| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.281 ns (0.215 ns) | 0.304 ns (0.242 ns) | 0.304 ns (0.242 ns) | 0.278 ns (0.241 ns) | `make clock_skew` (`make check_clock`) |
+| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.047 ns | 0.047 ns | 0.047 ns | `make clock_skew` |
+| static IR drop, partition share | at most 1.5% | 0.045% | 0.045% | 0.045% | 0.046% (limit 1.0%) | partition sign-off |
+| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 1.34% (16.0 mV) | 1.34% (16.0 mV) | 1.48% (17.7 mV, limit 2.0%) | tile sign-off |
+| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | sign-off goals |
+| cells, partition (four placed) | about 16,000 each | 10,804 synthesized, 18,090 placed | 10,903 synthesized, 18,138 placed | 10,903 synthesized, 18,138 placed | 10,752 synthesized, 18,148 placed | partition sign-off |
+| cells, top's own | about 14,000 | 4,608 synthesized, 9,375 placed | 4,603 synthesized, 9,380 placed | 4,600 synthesized, 9,381 placed | 4,611 synthesized, 9,248 placed | tile sign-off |
+| DRC and LVS, partition | clean | clean (kit deck with extra rules) | clean | clean | clean | partition sign-off |
+| DRC and LVS, tile | clean | clean (kit deck with extra rules) | clean | clean | clean | tile sign-off |
 
 The tile skew keeps 0.23 ns of margin in 1.0.1 and 0.21 ns after the ECOs.
 The worst hold is +0.065 ns in the partition and flat, and +0.077 ns at the
@@ -218,6 +253,29 @@ releases 1.0, 1.0.1 and 1.1, where `make rate_switch_stop` stays a listed miss
 of `make signoff_1_0_1` and `make signoff_1_1`. On the 1.2 sources the test
 passes, 0 of 2,760 restarts failing, in the release run
 ([runs/release-1.2.rst](runs/release-1.2.rst)).
+
+Open in release 2.0 (125 MHz grade), from the working build:
+
+- No release run yet. Both levels passed whole sign-off runs and the project's
+  checks passed in the working build, but the uninterrupted `make signoff
+  SIGNOFF_ARGS=--release` on a clean checkout, and `make signoff_1_2` after
+  it, have not been run.
+- The `l2_clk` phases from the layout's rise and fall arrivals are 3.985 ns
+  and more when both edges take the same derate, for a `pll_clk` of 50% duty.
+  Taking an early fall against a late rise, with no pessimism removed, gives a
+  high phase of 3.745 ns at slow, under the interface's 3.9 ns. That reading is
+  listed as a miss until the interface says which one its bound means. The
+  input duty the tile needs is 48.94% to 51.27% on the same-derate reading
+  ([runs/l2_data_tile-125-clocks.rst](runs/l2_data_tile-125-clocks.rst)).
+- The bench prints 4.000 ns for the shortest phase whatever the layout does,
+  since no run has delays.
+- The SRAM read path keeps +0.100 ns at slow in the partition, and the flat
+  tile +0.100 ns; the stop detector's race window widens to -0.35 to +0.77 ns
+  at slow, because repair buffered the stop flag's net.
+- The partition bench's ERROR_ROW test returns to 8.696 ns after its scan
+  step, so its reads after the core reset run at the 115 MHz period.
+- The plan, exceptions document and integration notes do not yet carry the
+  grade's sections; the run records and this README do.
 
 Known weaknesses:
 
@@ -280,7 +338,10 @@ goes through `tools/`.
 | `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 sources |
 | `make DESIGN=l2_bank all` | the partition from synthesis to GDS, picture and hand-off views |
 | `make DESIGN=l2_data_tile all` | the tile, on the partition's views |
-| `make signoff` | release 1.2: the layouts of 1.0.1, 1.1's ECOs, the top's second ECO, sign-off of `l2_bank_eco` and `l2_data_tile_eco2` and the project's own checks |
+| `make signoff` | release 2.0: the 115 MHz layouts that the grade's pins are held to, the grade's sources, both levels of the grade to GDS, sign-off of `l2_bank_125` and `l2_data_tile_125`, and the project's own checks on them |
+| `make g125_checks` | the project's own checks of the grade on its built layouts |
+| `make g125_start` | the 1.2 layouts timed with the grade's constraints, failing endpoints by class |
+| `make signoff_1_2` | release 1.2: the layouts of 1.0.1, 1.1's ECOs, the top's second ECO, sign-off of `l2_bank_eco` and `l2_data_tile_eco2` and the project's own checks |
 | `make signoff_1_1` | release 1.1: the layouts of 1.0.1, both ECOs, sign-off of the ECO'd levels and the project's own checks |
 | `make signoff_1_0_1` | release 1.0.1: both levels rebuilt and signed off, with the project's own checks |
 | `make eco_bank eco_bank_views eco_tile eco_equiv` | the ECO of each level on its released layout, the changed partition's views, and equivalence with the reference synthesis |
