@@ -22,6 +22,8 @@ handoff_layout = $(or $(HANDOFF_$(1).$(2)),$(HANDOFF_LAYOUT_$(1))/$(1).$(2))
 # nominal extraction and fast with min RC.
 HANDOFF_RC := slow:max typ:nom fast:min
 
+# A build tree of its own writes the paths in its stage records from its own root.
+HANDOFF_STAGE_ROOT ?=
 HANDOFF_STAGES ?= $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,synth floorplan grid place cts grt route final,\
 	build/$(level)/$(stage)/inputs.md5)) $(HANDOFF_BANK_VIEWS)/inputs.md5
 
@@ -110,7 +112,8 @@ handoff:
 	@cp -r runs $(HANDOFF)/runs
 	@python3 $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --library $(FLOW_DIR)/lib/common.tcl \
 		--release $(HANDOFF_RELEASE) --stages $(HANDOFF_STAGES) \
-		$(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO)) $(if $(HANDOFF_CHAINS),--chains $(HANDOFF_CHAINS))
+		$(if $(HANDOFF_ECO),--eco $(HANDOFF_ECO)) $(if $(HANDOFF_CHAINS),--chains $(HANDOFF_CHAINS)) \
+		$(if $(HANDOFF_STAGE_ROOT),--stage-root $(HANDOFF_STAGE_ROOT))
 	@cd $(HANDOFF) && find . -type f ! -name SHA256SUMS -printf '%P\n' | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off set: $$(grep -c . $(HANDOFF)/SHA256SUMS) files, $$(du -sh $(HANDOFF) | cut -f1)"
 
@@ -215,8 +218,10 @@ handoff_check_gds:
 # zero, the partition layout without the one instance of sg13g2_a21oi_2, and the partition
 # layout with a second definition of sg13g2_a21oi_2, once renamed to sg13g2_a21oi_2$1 and once
 # under its own name. The model case needs the tile's own timing in full mode at slow, which
-# is taken first.
+# is taken first. A grade whose worst setup slack lies elsewhere than at the bank outputs gives
+# another budget case (HANDOFF_BUDGET_CASE).
 HANDOFF_CASES := $(HANDOFF_CHECK)/cases
+HANDOFF_BUDGET_CASE ?= tests/cases/handoff/small_output_budget.sed
 
 # $(call handoff_must_fail,TARGET AND SETTINGS,NAME,VERDICT)
 handoff_must_fail = if $(MAKE) --no-print-directory -s $(1) > $(HANDOFF_CASES)/$(2).log 2>&1; then \
@@ -232,7 +237,7 @@ handoff_check_case:
 	@cd $(HANDOFF_CASES)/set && echo tile > l2_data_tile.v && sha256sum l2_data_tile.v > SHA256SUMS \
 		&& echo changed >> l2_data_tile.v
 	@awk -f tests/cases/handoff/square_obstruction.awk $(HANDOFF)/l2_data_tile.lef > $(HANDOFF_CASES)/l2_data_tile.lef
-	@sed -f tests/cases/handoff/small_output_budget.sed $(HANDOFF)/constraints/l2_data_tile/written/full_slow.sdc \
+	@sed -f $(HANDOFF_BUDGET_CASE) $(HANDOFF)/constraints/l2_data_tile/written/full_slow.sdc \
 		> $(HANDOFF_CASES)/constraints/l2_data_tile/written/full_slow.sdc
 	@sed -f tests/cases/handoff/zero_setup.sed $(HANDOFF)/l2_data_tile_slow.lib > $(HANDOFF_CASES)/model/l2_data_tile_slow.lib
 	@$(GDS_TOOL) -zz -r tests/cases/handoff/drop_master.py -rd gds=$(HANDOFF)/l2_bank.gds -rd master=sg13g2_a21oi_2 \

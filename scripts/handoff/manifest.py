@@ -50,7 +50,7 @@ def describe(path, scales):
     return fixed.get(name)
 
 
-def stage_currency(record):
+def stage_currency(record, root="."):
     if not os.path.isfile(record):
         return ["no record of its inputs"]
     changed = []
@@ -58,11 +58,11 @@ def stage_currency(record):
         for line in inputs:
             value, path = line.split(maxsplit=1)
             path = path.strip()
-            if not os.path.exists(path):
+            if not os.path.exists(os.path.join(root, path)):
                 changed.append(path + " (gone)")
                 continue
             summer = hashlib.md5()
-            with open(path, "rb") as source:
+            with open(os.path.join(root, path), "rb") as source:
                 for block in iter(lambda: source.read(1 << 20), b""):
                     summer.update(block)
             if summer.hexdigest() != value:
@@ -228,6 +228,8 @@ def main():
     parser.add_argument("--release", required=True)
     parser.add_argument("--eco", nargs="+", default=[], metavar="LEVEL=FOLDER:START",
                         help="a level changed by ECO, its layout folder and its start database")
+    parser.add_argument("--stage-root", default=".",
+                        help="folder that the paths in the stage records are relative to")
     parser.add_argument("--chains", nargs="+", default=[], metavar="LEVEL=RELEASED:CHANGED",
                         help="the scan chain files of a level before and after its ECO")
     arguments = parser.parse_args()
@@ -243,7 +245,7 @@ def main():
     stage_rows = []
     stale = 0
     for record in arguments.stages:
-        changed = stage_currency(record)
+        changed = stage_currency(record, arguments.stage_root)
         stale += bool(changed)
         stage_rows.append((os.path.dirname(record), "yes" if not changed else
                            f"no: {', '.join(changed[:3])}" + (", ..." if len(changed) > 3 else "")))

@@ -20,9 +20,17 @@ module tb_reset_x;
   logic [255:0] rsp_data [4];
   int           errors = 0;
   int           l2_edges = 0;
+  // The specification's 8.696 ns unless +period_ns gives a faster grade's. It is read in the
+  // initializer, so that the clock's first half period already has it.
+  function automatic real period_argument();
+    real value;
+    if ($value$plusargs("period_ns=%f", value)) return value;
+    return 8.696;
+  endfunction
+  real          pll_period = period_argument();
 
   // clocks
-  always #4.348 pll_clk = pll_running ? ~pll_clk : pll_clk;
+  always #(pll_period / 2.0) pll_clk = pll_running ? ~pll_clk : pll_clk;
   always #10 ref_clk = ~ref_clk;
   always #20 ring_clk = ~ring_clk;
   always #20 shift_clk = ~shift_clk;
@@ -102,6 +110,7 @@ module tb_reset_x;
 
   // Both resets start unknown and fall 1 ns in, so that every reset sees an edge.
   initial begin
+    $display("pll_clk period %.3f ns", pll_period);
     core_rst_n = 1'bx;
     ring_rst_n = 1'bx;
     if ($test$plusargs("pll_off")) begin

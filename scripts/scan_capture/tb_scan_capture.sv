@@ -47,16 +47,21 @@ module tb_scan_capture;
   logic ring_clk = 1'b0;
   logic shift_clk = 1'b0;
   int   pll_rises = 0;
+  // +period_ns sets pll_clk for a faster grade; the default is the specification's
+  real  pll_period = PLL_PERIOD_NS;
 
   // Counted before the edge, so that a process woken by l2_clk in the same step sees it.
   initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) pll_period = period_ns;
+    $display("pll_clk period %.3f ns", pll_period);
     #(PLL_OFFSET_NS);
     forever begin
       pll_rises++;
       pll_clk = 1'b1;
-      #(PLL_PERIOD_NS / 2.0);
+      #(pll_period / 2.0);
       pll_clk = 1'b0;
-      #(PLL_PERIOD_NS / 2.0);
+      #(pll_period / 2.0);
     end
   end
 
@@ -319,7 +324,7 @@ module tb_scan_capture;
       end else if (l2_clk) begin
         pulse_cycles.push_back(pll_rises - fall_rises);
         rise_time = $realtime;
-      end else if ($realtime - rise_time < PLL_PERIOD_NS / 2.0 - 0.002) begin
+      end else if ($realtime - rise_time < pll_period / 2.0 - 0.002) begin
         short_pulses++;
       end
     end
@@ -336,7 +341,7 @@ module tb_scan_capture;
   // Cycles of shift_clk for the settle count, the synchronizer, one cycle of sampling slack,
   // the burst and 4 spare cycles of pll_clk, before the ring reset
   function automatic int burst_length(input logic [31:0] setting);
-    real span = (expected_first(setting) + 1 + expected_pulses(setting) + 4) * PLL_PERIOD_NS;
+    real span = (expected_first(setting) + 1 + expected_pulses(setting) + 4) * pll_period;
     return int'($ceil(span / SHIFT_PERIOD_NS)) + 1;
   endfunction
 

@@ -279,6 +279,7 @@ module tb_scan_flush;
     int failed_chains;
     @(negedge shift_clk);
     $display("scan flush: %0d chains, longest %0d, %0d edges", CHAIN_COUNT, LONGEST, TOTAL_EDGES);
+    $display("clocks: shift_clk %.1f ns, pll_clk, ref_clk and ring_clk held low", SHIFT_PERIOD);
 
     shift_constant(8'h00, HOLD);
 
