@@ -48,10 +48,23 @@ proc pin_of {cell name} {
     get_pins -of_objects $cell -filter "name==$name"
 }
 
+# Repair may buffer the flag's net, so a clear on a buffer of it counts as on it.
+proc on_net {pin net} {
+    set own [get_nets -of_objects $pin]
+    if {[get_full_name $own] eq [get_full_name $net]} {
+        return 1
+    }
+    set driver [get_pins -of_objects $own -filter "direction==output"]
+    if {[llength $driver] != 1 || ![string match sg13g2_buf* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return 0
+    }
+    set input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction==input"]
+    expr {[llength $input] == 1 && [get_full_name [get_nets -of_objects $input]] eq [get_full_name $net]}
+}
+
 set sync_on_flag 1
 foreach name $sync_names {
-    set clear [pin_of [dict get $sync_cells $name] RESET_B]
-    if {[get_full_name [get_nets -of_objects $clear]] ne [get_full_name $flag_net]} {
+    if {![on_net [pin_of [dict get $sync_cells $name] RESET_B] $flag_net]} {
         set sync_on_flag 0
     }
 }
