@@ -268,3 +268,7 @@ include eco/1.2/views.mk
 include eco/1.2/error_tests.mk
 include eco/1.2/release.mk
 include grade125/grade.mk
+include grade125/release.mk
+include grade125/start.mk
+include grade125/clocks.mk
+include grade125/checks.mk
