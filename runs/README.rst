@@ -73,3 +73,9 @@ assertion and the defect of a ``pll_clk`` stop inside a switch, fixed in 1.2, ha
 records of their own (``l2_data_tile-gds-merge.rst``,
 ``l2_data_tile-rate-mux-gating.rst``, ``l2_data_tile-allow-pin.rst``,
 ``l2_data_tile-switch-stop.rst``).
+
+The 125 MHz grade of release 2.0 has its own records: the 1.2 layouts timed at 8.0 ns
+(``l2_data_tile-125-start.rst``), its layouts and sign-off (``l2_data_tile-125-layout.rst``),
+its clock analyses (``l2_data_tile-125-clocks.rst``) and its SRAM clock plan
+(``l2_bank-125-sram-clock.rst``). Its figures come from the working build, not yet from a
+release run.
