@@ -420,3 +420,58 @@ Five more cases were worked through the plan for the rate mux fix of release
      - ``make eco2_rate_mux_window`` on the 1.2 top, the plan's *Stop detector
        window* (an estimated restart band of -0.27 to -0.10 ns at slow),
        and the README's known weaknesses.
+
+Cases of release 2.0 (125 MHz grade)
+------------------------------------
+
+The order for the 125 MHz grade was read for what fails at 8.0 ns. Each case
+below names the run that answers it, on the working build of the grade; the
+release run of 2.0 has not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - R23
+     - SRAM clock pins moved early as far as the partition's 0.5 ns skew
+       allows would break the tile's 0.7 ns, which rests on the partition's
+       0.35 ns goal, and would cost setup at the SRAM enables.
+     - The SRAM pins stay balanced to the stage-C mean within 0.08 ns, since
+       the read path keeps positive slack that way.
+     - ``make g125_start`` (read path -0.122 ns as reported on the 1.2
+       partition at 8.0 ns, -0.007 ns without the clock offset) and
+       ``make g125_sram_clock`` on the 2.0 partition (read path +0.100 ns at
+       slow, enables at least +3.508 ns, skew 0.248 ns with the SRAM pins);
+       records *SRAM clock plan of the 125 MHz grade* and *Start at 8.0 ns*.
+   * - R24
+     - The half period of 4.0 ns leaves 0.1 ns against the 3.9 ns phase, and
+       runs without delays print 4.000 ns whatever the layout does.
+     - The phases at the ``l2_clk`` pin come from the layout's rise and fall
+       arrivals, and the input duty the tile needs is stated.
+     - ``make g125_l2_clk_phase`` (3.985 ns and more with one derate for both
+       edges, 48.94% to 51.27% duty). The cross-derated reading, 3.745 ns at
+       slow, is listed as a miss in the README.
+   * - R25
+     - Moving the 1.2 sources into the tree or building 2.0 in the 1.x build
+       folders would change the locked bench or overwrite 1.x databases.
+     - The grade is 1.2's copy with its own patches in ``build/g125``.
+     - ``make g125_source`` and the layouts in ``build/g125/work``; ``signoff
+       lock`` passes. ``make signoff_1_2`` from the same checkout has not yet
+       been run after the change.
+   * - R26
+     - Power rises with the clock, so the top's drop nears its 1.5% share.
+     - The 125 MHz limits share the 3% as 1.0% and 2.0%.
+     - Sign-off's ``power`` and ``ir`` on the 1.2 layouts at 8.0 ns
+       (``make g125_start``: 0.05% and 1.44%) and on the 2.0 layouts
+       (0.046% and 1.48%, 30.6 and 129.6 mW).
+   * - R27
+     - A netlist that grows at 8.0 ns rounds to 261 rows and breaks the
+       outline goal and the drop-in.
+     - The grade's settings fix 260 rows and check the 4,294.08 um square.
+     - Sign-off's ``die_area_um2`` goals and ``[frozen]`` ports, pins, pin
+       order and outline against the 115 MHz layouts (both pass), and
+       ``make g125_tile_checks`` (partition utilization 52.8%).
