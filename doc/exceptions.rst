@@ -230,6 +230,30 @@ What was not run
 Only the slow corner was read. The tile was read with the partition as its
 timing view, not flat with the partition's netlist.
 
+The 125 MHz grade
+-----------------
+
+The grade's constraints hold the same exceptions on the same points, with
+every bound at 7.0 ns in place of 8.0 ns, and the partition's bank ports
+counted from its clock pin. The bound still covers what each reason needs at
+8.0 ns. The bits of one Gray pointer must reach their synchronizers' first
+stages within a core period of each other, so that the reading side never
+samples two changed bits, and 7.0 ns is below the 7.76 ns that the period
+less its setup uncertainty leaves. A two-flop synchronizer then gives its
+first stage the rest of a period to settle. The FIFO entries are read two
+cycles of the reading clock after the write pointer passes its synchronizer,
+and 7.0 ns is less than either clock's period. The resets, ``test_mode``, the
+scan channels and ``CAPTURE`` change only with the clocks stopped or outside
+the clock they reach, so the bound only keeps their trees within a period.
+
+``make g125_exception_endpoints`` lists the endpoints under each line on the
+2.0 layouts: 995, 261 and 733 of the tile's 5,153, 5,134 and 5,074 timed
+endpoints in ``full``, ``safe`` and ``shift`` lie under a path exception, and
+none of the partition's 7,177. No path exception hides a path within one
+clock, and the check's two cases fail as they must. The tables of that run are
+in ``build/g125/checks/exception_endpoints/tables.rst``; they are not copied
+here.
+
 Tables
 ------
 

@@ -382,3 +382,34 @@ Read-back
 
 ``make handoff_check_case`` shows each part failing once on a bad copy of one
 file of the set.
+
+The 125 MHz grade
+-----------------
+
+Release 2.0 adds a 125 MHz grade of the same tile. It is a drop-in for the
+115 MHz grade: the outline, pins, pin order, modes, clock names and behaviour
+at every port are the same, which sign-off's ``[frozen]`` tables hold against
+the 115 MHz layouts. What differs for the integrator is the timing.
+
+================================ ============ ============
+figure                           115 MHz      125 MHz
+================================ ============ ============
+``pll_clk`` period               8.696 ns     8.0 ns
+setup uncertainty                0.261 ns     0.24 ns
+bank port budget, full mode      3.48 ns      3.2 ns
+``l2_clk`` output delay, max     3.48 ns      3.2 ns
+``l2_clk`` output delay, min     -0.6 ns      -0.6 ns
+longest crossing bound           8.0 ns       7.0 ns
+``pll_clk`` duty cycle needed    44.8-54.9%   48.9-51.3%
+================================ ============ ============
+
+The duty-cycle range keeps both phases of ``l2_clk`` at 3.9 ns or more at
+slow and fast, with one derate on both edges of the tile's clock path. At
+8.0 ns the tile's own duty distortion leaves little of the 0.1 ns between the
+half period and the 3.9 ns phase, so the PLL's output must hold its duty to
+about 50 +/- 1%. Taken with an early fall against a late rise and no
+pessimism removed, the high phase at slow reads 3.745 ns, which is listed as
+a miss of the grade (run record *Clocks of the 125 MHz grade*).
+
+The grade's hand-off set (``make g125_handoff``, in ``build/handoff_2_0``)
+has the same files as 1.2's, with the SDC by mode at 8.0 ns.
