@@ -274,8 +274,8 @@ Open in release 2.0 (125 MHz grade), from the working build:
   at slow, because repair buffered the stop flag's net.
 - The partition bench's ERROR_ROW test returns to 8.696 ns after its scan
   step, so its reads after the core reset run at the 115 MHz period.
-- The plan, exceptions document and integration notes do not yet carry the
-  grade's sections; the run records and this README do.
+- The exceptions document gives the grade's endpoint counts but not its
+  tables, which stay in the build.
 
 Known weaknesses:
 
