@@ -29,3 +29,12 @@ G125_CLOCK_STEPS = \
 g125_checks: SHELL := /bin/bash
 g125_checks:
 	@$(call signoff_steps,$(G125_CHECK_STEPS) $(G125_CLOCK_STEPS),)
+
+# Continuous integration of the grade: its partition through placement and its views, the tile's
+# synthesis, and sign-off's early checks of both levels.
+.PHONY: g125_ci
+g125_ci: g125_source
+	@$(call g125_make,DESIGN=l2_bank place timing views)
+	@signoff run signoff/l2_bank_125.toml --early $(G125_WORK)/l2_bank/place/placed.def -j 8 --out $(CI_OUT)/bank_125_early
+	@$(call g125_make,DESIGN=l2_data_tile synth)
+	@signoff run signoff/l2_data_tile_125.toml --early $(G125_WORK)/l2_data_tile/synth/l2_data_tile.v -j 8 --out $(CI_OUT)/tile_125_early

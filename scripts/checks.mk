@@ -28,7 +28,8 @@ reset_x:
 # Continuous integration: the function of the RTL with mutants, the partition's flow through
 # placement with its constraints, floorplan, scan and equivalence checks, the tile's
 # constraints on its synthesized netlist, the four-state reset check, and the rate mux's
-# stops inside a switch and restarts on the 1.2 sources. Every step runs,
+# stops inside a switch and restarts on the 1.2 sources, and the 125 MHz grade's partition through
+# placement with both levels' early checks. Every step runs,
 # and the target fails if any step failed.
 CI_OUT := build/ci
 CI_STEPS := \
@@ -43,7 +44,8 @@ CI_STEPS := \
 	"tile equivalence|$(MAKE) --no-print-directory DESIGN=l2_data_tile EQUIV_STAGE=synth equiv" \
 	"four-state reset|$(MAKE) --no-print-directory reset_x" \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case" \
-	"rate mux of 1.2|$(MAKE) --no-print-directory eco2_rate_switch_stop eco2_rate_switch_stop_case eco2_rate_restart"
+	"rate mux of 1.2|$(MAKE) --no-print-directory eco2_rate_switch_stop eco2_rate_switch_stop_case eco2_rate_restart" \
+	"125 MHz grade constraints|$(MAKE) --no-print-directory g125_ci"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
