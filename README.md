@@ -335,7 +335,7 @@ goes through `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 sources |
+| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 sources, and the 125 MHz grade's partition placement with both levels' early checks |
 | `make DESIGN=l2_bank all` | the partition from synthesis to GDS, picture and hand-off views |
 | `make DESIGN=l2_data_tile all` | the tile, on the partition's views |
 | `make signoff` | release 2.0: the 115 MHz layouts that the grade's pins are held to, the grade's sources, both levels of the grade to GDS, sign-off of `l2_bank_125` and `l2_data_tile_125`, and the project's own checks on them |
