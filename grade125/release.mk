@@ -9,8 +9,21 @@ g125_drop_in_start:
 	@$(MAKE) --no-print-directory DESIGN=l2_bank all
 	@$(MAKE) --no-print-directory DESIGN=l2_data_tile all
 
+# The clock analyses give the grade's figures beside release 1.2's, so the 1.2 layouts are built
+# as make signoff_1_2 builds them: 1.1's ECO of each level on sign-off's extraction of 1.0.1's
+# layouts, then 1.2's ECO of the top on the extraction of 1.1's top. Nothing is signed off here.
+.PHONY: g125_before_layouts
+g125_before_layouts:
+	@signoff run signoff/l2_bank.toml --only slack -j 8 --out build/signoff/l2_bank
+	@$(MAKE) --no-print-directory eco_source eco_synth eco_bank eco_bank_views
+	@signoff run signoff/l2_data_tile.toml --only slack -j 8 --out build/signoff/l2_data_tile
+	@$(MAKE) --no-print-directory eco_tile
+	@signoff run signoff/l2_data_tile_eco.toml --only slack -j 8 --out build/signoff/l2_data_tile_eco
+	@$(MAKE) --no-print-directory eco2_source eco2_synth eco2_tile
+
 G125_SIGNOFF_STEPS = \
 	"115 MHz layouts|$(MAKE) --no-print-directory g125_drop_in_start" \
+	"1.2 layouts|$(MAKE) --no-print-directory g125_before_layouts" \
 	"grade sources|$(MAKE) --no-print-directory g125_source" \
 	"partition layout|$(call g125_make,DESIGN=l2_bank all)" \
 	"partition sign-off|signoff run signoff/l2_bank_125.toml -j 8 $(SIGNOFF_ARGS)" \
