@@ -1,7 +1,7 @@
 # Clock analyses of the 125 MHz grade on its own layouts
 
 .PHONY: g125_rate_mux_window g125_rate_mux_window_case g125_l2_clk_phase g125_l2_clk_phase_case \
-	g125_sram_clock g125_sram_clock_case
+	g125_sram_clock g125_sram_clock_case g125_clock_corners g125_clock_corners_case
 
 G125_CLOCKS := $(G125)/clocks
 G125_TILE := $(G125_WORK)/l2_data_tile/final
@@ -88,6 +88,33 @@ g125_l2_clk_phase_case:
 	if python3 scripts/clock_phases.py --period 7.7 --limit $(G125_PHASE_LIMIT) $$log > $(G125_CLOCKS)/phase/case.txt; then \
 	echo "the phase check passed a pll_clk of 7.7 ns"; exit 1; fi; \
 	grep -m1 FAIL $(G125_CLOCKS)/phase/case.txt; echo "the phase check failed at 7.7 ns, as it must"
+
+# The legs and phase figures come from sessions that load slow and fast together, where a
+# generated clock's latency can mix the corners. The same script with one corner a session must
+# give every figure line of that corner unchanged, in full and safe mode.
+G125_CORNER_PAIRS = $(foreach corner,slow fast,--pair $(G125_CLOCKS)/window/legs.log \
+	$(G125_CLOCKS)/corners/$(corner)/full.log $(corner) --pair $(G125_CLOCKS)/window/legs_safe.log \
+	$(G125_CLOCKS)/corners/$(corner)/safe.log $(corner))
+g125_clock_corners: SHELL := /bin/bash
+g125_clock_corners:
+	@start=$$(date +%s); out=$(G125_CLOCKS)/corners; failed=0; rm -rf $$out; \
+	for log in $(G125_CLOCKS)/window/legs.log $(G125_CLOCKS)/window/legs_safe.log; do [ -s $$log ] \
+	|| { echo "FAIL  no $$log: run make g125_rate_mux_window"; exit 1; }; done; \
+	for corner in slow fast; do for mode in full safe; do \
+	( $(call g125_tile_run,SESSION_CORNERS=$$corner $(G125_TILE_SESSION),$(G125_TILE_SDC)/$$mode.sdc,scripts/rate_mux_legs.tcl,$$out/$$corner,$$mode) ) \
+	|| failed=1; done; done; \
+	python3 scripts/corner_sessions.py $(G125_CORNER_PAIRS) | tee $$out/compare.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	echo "g125_clock_corners $$(( $$(date +%s) - start )) s"; \
+	if [ $$failed -eq 0 ]; then echo "g125_clock_corners: pass"; else echo "g125_clock_corners: FAIL"; exit 1; fi
+
+# The comparison must fail on a fast-corner log whose first gating hold is changed.
+g125_clock_corners_case: SHELL := /bin/bash
+g125_clock_corners_case:
+	@out=$(G125_CLOCKS)/corners; [ -s $$out/fast/full.log ] || { echo "FAIL  no $$out/fast/full.log: run make g125_clock_corners"; exit 1; }; \
+	awk '/^gating hold fast / && !done {sub(/slack [0-9.-]+/, "slack 9.999"); done=1} {print}' $$out/fast/full.log > $$out/case.log; \
+	if python3 scripts/corner_sessions.py --pair $(G125_CLOCKS)/window/legs.log $$out/case.log fast > $$out/case.txt; then \
+	echo "the comparison passed a changed gating hold"; exit 1; fi; \
+	grep -m1 FAIL $$out/case.txt; echo "the comparison failed on the changed gating hold, as it must"
 
 # SRAM clock plan: the kit's views, the partition's clock pins against stage C, and the paths
 # that their place sets.
