@@ -89,20 +89,23 @@ g125_l2_clk_phase_case:
 	echo "the phase check passed a pll_clk of 7.7 ns"; exit 1; fi; \
 	grep -m1 FAIL $(G125_CLOCKS)/phase/case.txt; echo "the phase check failed at 7.7 ns, as it must"
 
-# The legs and phase figures come from sessions that load slow and fast together, where a
+# The legs, phase, window and release figures come from sessions that load slow and fast together, where a
 # generated clock's latency can mix the corners. The same script with one corner a session must
 # give every figure line of that corner unchanged, in full and safe mode.
 G125_CORNER_PAIRS = $(foreach corner,slow fast,--pair $(G125_CLOCKS)/window/legs.log \
 	$(G125_CLOCKS)/corners/$(corner)/full.log $(corner) --pair $(G125_CLOCKS)/window/legs_safe.log \
-	$(G125_CLOCKS)/corners/$(corner)/safe.log $(corner))
+	$(G125_CLOCKS)/corners/$(corner)/safe.log $(corner) --pair $(G125_CLOCKS)/window/window.log \
+	$(G125_CLOCKS)/corners/$(corner)/window.log $(corner))
 g125_clock_corners: SHELL := /bin/bash
 g125_clock_corners:
 	@start=$$(date +%s); out=$(G125_CLOCKS)/corners; failed=0; rm -rf $$out; \
-	for log in $(G125_CLOCKS)/window/legs.log $(G125_CLOCKS)/window/legs_safe.log; do [ -s $$log ] \
+	for log in $(G125_CLOCKS)/window/legs.log $(G125_CLOCKS)/window/legs_safe.log $(G125_CLOCKS)/window/window.log; do [ -s $$log ] \
 	|| { echo "FAIL  no $$log: run make g125_rate_mux_window"; exit 1; }; done; \
 	for corner in slow fast; do for mode in full safe; do \
 	( $(call g125_tile_run,SESSION_CORNERS=$$corner $(G125_TILE_SESSION),$(G125_TILE_SDC)/$$mode.sdc,scripts/rate_mux_legs.tcl,$$out/$$corner,$$mode) ) \
-	|| failed=1; done; done; \
+	|| failed=1; done; \
+	( $(call g125_tile_run,SESSION_CORNERS=$$corner $(G125_TILE_SESSION),$(G125_TILE_SDC)/full.sdc,scripts/rate_mux_release.tcl,$$out/$$corner,window) ) \
+	|| failed=1; done; \
 	python3 scripts/corner_sessions.py $(G125_CORNER_PAIRS) | tee $$out/compare.txt; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	echo "g125_clock_corners $$(( $$(date +%s) - start )) s"; \
 	if [ $$failed -eq 0 ]; then echo "g125_clock_corners: pass"; else echo "g125_clock_corners: FAIL"; exit 1; fi

@@ -1,16 +1,16 @@
 #!/usr/bin/env python3
 """Compares the figures of one corner in a session that loads both corners with a session of that corner alone.
 
-Each pair is a log of the rate mux legs script with both corners loaded and a log of the same
-script on the same database with only the named corner loaded. Every figure line of that corner
-(insertion, gating, phase and switch stop lines) must occur in both logs with the same text.
+Each pair is a log of a rate mux script with both corners loaded and a log of the same script on
+the same database with only the named corner loaded. Every figure line of that corner (insertion,
+gating, phase, switch stop, window and release lines) must occur in both logs with the same text.
 """
 
 import argparse
 import re
 import sys
 
-FIGURE = re.compile(r"^(insertion|gating hold|gating setup|phase|switch stop) (slow|fast) ")
+FIGURE = re.compile(r"^(insertion|gating hold|gating setup|phase|switch stop|window|release) (slow|fast) ")
 
 
 def figures(path, corner):

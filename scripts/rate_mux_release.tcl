@@ -1,6 +1,10 @@
 # Rate mux: the stop flag's clears against the pll_clk leg, on one tile database at slow and fast
 
+# Both corners in one session, unless SESSION_CORNERS names the corners to load.
 set session_corners {slow fast}
+if {[info exists ::env(SESSION_CORNERS)] && $::env(SESSION_CORNERS) ne ""} {
+    set session_corners $::env(SESSION_CORNERS)
+}
 source $::env(FLOW_DIR)/l2_data_tile/setup.tcl
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
