@@ -452,8 +452,8 @@ release run of 2.0 has not been made yet.
        runs without delays print 4.000 ns whatever the layout does.
      - The phases at the ``l2_clk`` pin come from the layout's rise and fall
        arrivals, and the input duty the tile needs is stated.
-     - ``make g125_l2_clk_phase`` (3.985 ns and more with one derate for both
-       edges, 48.94% to 51.27% duty). The cross-derated reading, 3.745 ns at
+     - ``make g125_l2_clk_phase`` (3.986 ns and more with one derate for both
+       edges, 48.93% to 51.23% duty). The cross-derated reading, 3.737 ns at
        slow, is listed as a miss in the README.
    * - R25
      - Moving the 1.2 sources into the tree or building 2.0 in the 1.x build

@@ -400,7 +400,7 @@ bank port budget, full mode      3.48 ns      3.2 ns
 ``l2_clk`` output delay, max     3.48 ns      3.2 ns
 ``l2_clk`` output delay, min     -0.6 ns      -0.6 ns
 longest crossing bound           8.0 ns       7.0 ns
-``pll_clk`` duty cycle needed    44.8-54.9%   48.9-51.3%
+``pll_clk`` duty cycle needed    44.8-54.9%   48.9-51.2%
 ================================ ============ ============
 
 The duty-cycle range keeps both phases of ``l2_clk`` at 3.9 ns or more at
@@ -408,7 +408,7 @@ slow and fast, with one derate on both edges of the tile's clock path. At
 8.0 ns the tile's own duty distortion leaves little of the 0.1 ns between the
 half period and the 3.9 ns phase, so the PLL's output must hold its duty to
 about 50 +/- 1%. Taken with an early fall against a late rise and no
-pessimism removed, the high phase at slow reads 3.745 ns, which is listed as
+pessimism removed, the high phase at slow reads 3.737 ns, which is listed as
 a miss of the grade (run record *Clocks of the 125 MHz grade*).
 
 The grade's hand-off set (``make g125_handoff``, in ``build/handoff_2_0``)
