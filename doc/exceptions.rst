@@ -250,9 +250,9 @@ the clock they reach, so the bound only keeps their trees within a period.
 2.0 layouts: 995, 261 and 733 of the tile's 5,153, 5,134 and 5,074 timed
 endpoints in ``full``, ``safe`` and ``shift`` lie under a path exception, and
 none of the partition's 7,177. No path exception hides a path within one
-clock, and the check's two cases fail as they must. The tables of that run are
-in ``build/g125/checks/exception_endpoints/tables.rst``; they are not copied
-here.
+clock, and the check's two cases fail as they must. The tables of the release
+run of 2.0 are in *L2 data-array tile: timing exceptions of the 125 MHz
+grade*, as that run wrote them.
 
 Tables
 ------

@@ -9,8 +9,8 @@ and area is the cell area without macros, fill or decap. The record of each
 run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
 written by ``signoff run --record``, and of each ECO'd level. The clean-checkout release
-runs are in ``release-1.0.rst``, ``release-1.0.1.rst``, ``release-1.1.rst`` and
-``release-1.2.rst``.
+runs are in ``release-1.0.rst``, ``release-1.0.1.rst``, ``release-1.1.rst``,
+``release-1.2.rst`` and ``release-2.0.rst``.
 
 Partition ``l2_bank``
 ---------------------
@@ -28,6 +28,7 @@ route7 (whole), depth 6     route      +0.619   0      +0.092    0        0     
 route8, 260 rows            route      +0.554   0      +0.065    0        0     363,250     ``l2_bank-bank-input-hold.rst``
 route9, 260 rows            route      +0.528   0      +0.065    0        0     363,248     ``l2_bank-bank-input-hold.rst``
 ECO of 1.1 on route9        ECO        +0.497   0      +0.065    0        0     364,417     ``release-1.1-eco.rst``
+2.0 at 8.0 ns, 260 rows     route      +0.101   0      +0.137    1 track  0     357,970     ``l2_data_tile-125-layout.rst``
 =========================== ========== ======== ====== ========= ======== ===== =========== ======================================
 
 The clock tree and the global-route settings of the partition were decided in
@@ -56,6 +57,7 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 15, gating checks, aimed top tree   GDS        +0.313   0      +0.264 / +0.077   0        0     143,768     ``l2_data_tile-top-clock-aim.rst``
 16, ECO of 1.1 on run 15            ECO        +0.310   0      +0.264 / +0.077   0        0     143,826     ``release-1.1-eco.rst``
 17, ECO of 1.2 on run 16            ECO        +0.310   0      +0.264 / +0.077   0        0     143,831     ``release-1.2-eco.rst``
+18, 2.0 at 8.0 ns, pin budgets      GDS        +0.693   0      +0.248 / +0.069   1 track  0     144,261     ``l2_data_tile-125-layout.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
@@ -77,5 +79,8 @@ records of their own (``l2_data_tile-gds-merge.rst``,
 The 125 MHz grade of release 2.0 has its own records: the 1.2 layouts timed at 8.0 ns
 (``l2_data_tile-125-start.rst``), its layouts and sign-off (``l2_data_tile-125-layout.rst``),
 its clock analyses (``l2_data_tile-125-clocks.rst``) and its SRAM clock plan
-(``l2_bank-125-sram-clock.rst``). Its figures come from the working build, not yet from a
-release run.
+(``l2_bank-125-sram-clock.rst``). The last row of each table above is the grade's
+layout at 8.0 ns, with sign-off's figures from the release run of 2.0
+(``release-2.0.rst``), whose layouts are byte for byte those of the working build;
+overflow is the last global-route pass, and area the cells without macros, fill or
+decap (the top's without its partitions).

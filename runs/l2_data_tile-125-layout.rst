@@ -50,7 +50,9 @@ top at +0.694 ns in full mode.
 Sign-off
 --------
 
-Whole runs on the working build, both SIGNOFF PASS:
+Whole runs on the working build, both SIGNOFF PASS. The release run of 2.0
+(*Release 2.0: the clean-checkout sign-off run*) built the same layouts byte
+for byte and gave the same figures:
 
 ========================== ========================== =========================
 figure                     ``l2_bank_125``            ``l2_data_tile_125``
