@@ -425,8 +425,10 @@ Cases of release 2.0 (125 MHz grade)
 ------------------------------------
 
 The order for the 125 MHz grade was read for what fails at 8.0 ns. Each case
-below names the run that answers it, on the working build of the grade; the
-release run of 2.0 has not been made yet.
+below names the run that answers it. The runs on the grade's layouts are
+steps of the release run of 2.0 (*Release 2.0: the clean-checkout sign-off
+run*), whose layouts are byte for byte those of the working build; the start
+record's runs (``make g125_start``) are not part of it.
 
 .. list-table::
    :header-rows: 1
@@ -460,8 +462,9 @@ release run of 2.0 has not been made yet.
        folders would change the locked bench or overwrite 1.x databases.
      - The grade is 1.2's copy with its own patches in ``build/g125``.
      - ``make g125_source`` and the layouts in ``build/g125/work``; ``signoff
-       lock`` passes. ``make signoff_1_2`` from the same checkout has not yet
-       been run after the change.
+       lock`` passes in both sign-off runs of the release run, and ``make
+       signoff_1_2 SIGNOFF_ARGS=--release`` passed after it in the same
+       checkout, rebuilding the 1.2 layouts byte for byte as released.
    * - R26
      - Power rises with the clock, so the top's drop nears its 1.5% share.
      - The 125 MHz limits share the 3% as 1.0% and 2.0%.

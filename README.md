@@ -29,7 +29,7 @@ in [doc/integration.rst](doc/integration.rst), the timing exceptions in
 
 | release | commit | what it is | sign-off |
 |---|---|---|---|
-| 2.0 (not yet released) | | the 125 MHz grade: the 1.2 sources laid out again with `pll_clk` at 8.0 ns (section below) | `make signoff` |
+| 2.0 | `0b6c21b` | the 125 MHz grade: the 1.2 sources laid out again with `pll_clk` at 8.0 ns ([runs/release-2.0.rst](runs/release-2.0.rst)) | `make signoff` |
 | 1.2 | `eb04143` | 1.1 with the rate mux's stop inside a switch fixed by a second ECO of the top | `make signoff_1_2` (`make signoff` at `eb04143`) |
 | 1.1 | `1194b58` | 1.0.1 with `ERROR_ROW` at bank-window offset 0x03, added by ECO to the routed databases of both levels | `make signoff_1_1` |
 | 1.0.1 | `dd87cb0` | 1.0 with the rate mux leg gates timed, the tile skew margin restored and one definition a cell in the tile GDS | `make signoff_1_0_1` |
@@ -38,14 +38,18 @@ in [doc/integration.rst](doc/integration.rst), the timing exceptions in
 Each release was signed off by one uninterrupted `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of its commit, with the locked
 limits beside the project: both levels rebuilt from the committed scripts, the
-sign-off command at its release bars, and every project check. Release 1.2's
-run passed all 25 steps in 4,924 s, and `make signoff_1_1` then passed its
-17 steps in the same checkout, with its listed miss. Later commits change only documents and
-run records. Releases 1.0.1 and 1.1 are still built and signed off from the
-same checkout by `make signoff_1_0_1` and `make signoff_1_1`, from the
-released sources and constraints and their own patches.
+sign-off command at its release bars, and every project check. Release 2.0's
+run passed all 24 steps in 5,241 s, and `make signoff_1_2` then passed its 25
+steps in the same checkout (5,112 s). Release 1.2's run passed all 25 steps in
+4,924 s, and `make signoff_1_1` then passed its 17 steps in the same checkout,
+with its listed miss. Commits after 2.0's change documents, run records and
+a check that the release run does not call; two rate mux scripts that it
+calls gained a corner option whose default leaves them as they were. Releases 1.0.1 and 1.1 are
+still built and signed off from the same checkout by `make signoff_1_0_1` and
+`make signoff_1_1`, from the released sources and constraints and their own
+patches; they were not run again for 2.0.
 
-### Release 2.0: the 125 MHz grade (in progress)
+### Release 2.0: the 125 MHz grade
 
 The grade is the design of release 1.2 laid out again from synthesis with
 `pll_clk` at 8.0 ns, a drop-in with the same ports, pin order, outline,
@@ -58,25 +62,28 @@ bound (7.0 ns), and the partition's bank ports, which now count from its clock
 pin, as the controller's `l2_clk` does. The flow adds a setup and hold repair
 on the routed layout's own extraction, and fixes the partition at 260 rows.
 
-Both levels are signed off in the working build (commit `7154c8e` onwards for
-the layouts; figures from the runs named):
+The release run (`make signoff SIGNOFF_ARGS=--release` on a clean checkout of
+`0b6c21b`, [runs/release-2.0.rst](runs/release-2.0.rst)) signed off both
+levels, and every project check passed on the 2.0 layouts and sources:
 
 | level | verdict | run |
 |---|---|---|
-| `l2_bank_125` | SIGNOFF PASS, 31 checks passed, 640 s | whole run, working build of the layouts at `7154c8e` |
-| `l2_data_tile_125` | SIGNOFF PASS, 32 checks passed, levels and record judged | whole run, same build |
+| `l2_bank_125` | SIGNOFF PASS, 31 checks passed, 539 s | release run of 2.0 |
+| `l2_data_tile_125` | SIGNOFF PASS, 32 checks passed, levels, goals, record and frozen judged, 3,597 s | release run of 2.0 |
 
-The project's own checks on the 2.0 layouts and sources (`make g125_checks`:
-clock tree, views, tile checks with flat timing, scan flush and capture, rate
-mux restarts, stops inside a switch, random starts, ERROR_ROW, four-state
-reset, exception endpoints, hand-off set, rate mux window, `l2_clk` phases,
-SRAM clock plan) pass, each with its case. The release run (one uninterrupted
-`make signoff SIGNOFF_ARGS=--release` on a clean checkout, then
-`make signoff_1_2` in the same checkout) has not been made yet, so 2.0 is not
-released. Run records: [start at 8.0 ns](runs/l2_data_tile-125-start.rst),
+The project's own checks of the grade (clock tree, views, tile checks with
+flat timing, scan flush and capture, rate mux restarts, stops inside a
+switch, random starts, ERROR_ROW, four-state reset, exception endpoints,
+hand-off set, rate mux window, `l2_clk` phases, SRAM clock plan) are the
+release run's steps from *partition clock tree* on, and also
+`make g125_checks` on a built tree. Run records:
+[start at 8.0 ns](runs/l2_data_tile-125-start.rst),
 [layouts](runs/l2_data_tile-125-layout.rst),
 [clocks](runs/l2_data_tile-125-clocks.rst),
-[SRAM clock plan](runs/l2_bank-125-sram-clock.rst).
+[SRAM clock plan](runs/l2_bank-125-sram-clock.rst), and the grade's
+exception tables in [doc/exceptions_125.rst](doc/exceptions_125.rst).
+
+![Tile layout of the 125 MHz grade](doc/l2_data_tile_125.png)
 
 ### Release 1.2
 
@@ -203,18 +210,18 @@ column. The switch-stop row of 1.0.1 and 1.1 is the test as release 1.2 runs
 it, on their rate mux. Figures that rest on the SRAMs' Liberty views are as good as those
 views, which the kit ships for all three corners.
 
-| target | specification | release 1.0.1 | release 1.1 | release 1.2 | 2.0 at 8.0 ns (working build) | source |
+| target | specification | release 1.0.1 | release 1.1 | release 1.2 | release 2.0 (8.0 ns) | source |
 |---|---|---|---|---|---|---|
 | throughput, all four banks | 14.7 GB/s (2.0: 15.99 GB/s) | 14.72 GB/s | 14.72 GB/s | 14.72 GB/s | 16.0 GB/s (spec 15.99) | testbench `+test=workload` |
 | read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
-| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | 4.348 ns | 4.000 ns in the bench; 3.985 ns at the pin from the layout (3.745 ns cross-derated, listed) | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
+| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.348 ns | 4.348 ns | 4.000 ns in the bench; 3.986 ns at the pin from the layout (3.737 ns cross-derated, listed) | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
 | core-clock phase with `pll_clk` stopped at every edge of a switch, 2,760 restarts | at least 3.9 ns | 0.206 ns (fails) | 0.206 ns (fails) | 4.348 ns | 4.000 ns, 0 of 2,940 restarts fail | `make rate_switch_stop` (1.2: `make eco2_rate_switch_stop`) |
 | requests or ring writes lost or repeated in rate switches | none | none | none | none | none | testbench `+test=rate_switch` |
 | partition setup, full / safe / shift, slow with OCV | at least 0 | +0.528 / +5.87 / +13.27 ns | +0.497 / +5.86 / +13.26 ns | +0.497 / +5.86 / +13.26 ns | +0.101 / +6.04 / +13.44 ns | partition sign-off |
 | partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.065 ns | +0.065 ns | +0.137 ns | partition sign-off |
 | tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.313 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.59 ns | +0.310 / +3.09 / +3.54 ns | +0.693 / +2.33 / +1.62 ns | tile sign-off |
 | tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.077 ns (shift, fast) | +0.069 ns (shift, fast) | tile sign-off |
-| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | +0.143 / +0.136 ns | +0.189 / +0.132 ns (flow extraction) | tile sign-off |
+| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.125 ns | +0.143 / +0.125 ns | +0.143 / +0.136 ns | +0.180 / +0.127 ns | tile sign-off |
 | tile setup, full / safe / shift, slow, flat | at least 0 | +0.217 / +2.292 / +3.594 ns | +0.214 / +2.292 / +3.492 ns | +0.214 / +2.292 / +3.492 ns | +0.100 / +1.393 / +1.104 ns | `make flat_timing` |
 | tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.270 / +0.065 ns | +0.248 / +0.070 ns | `make flat_timing` |
 | partition utilization | 53% | 53.1% | 53.1% | 53.1% | 52.8% | partition sign-off, `make partition_utilization` |
@@ -244,7 +251,8 @@ and C3): the rate mux got a stop detector cleared by the level of `pll_clk`,
 and the reset of `RATE` and `CAPTURE` is held off in test mode.
 `FAIL_LOG_DEPTH` is 6, the largest depth allowed, which brings the partition
 nearest its cell estimate (plan, *Collar, ECC and clock gates*). Releases 1.1
-and 1.2 change the design by ECO only.
+and 1.2 change the design by ECO only, and release 2.0 lays out 1.2's RTL
+again with no RTL change.
 
 Fixed in release 1.2: a `pll_clk` that stopped inside a switch to `pll_clk`
 could, on restart, pass a `pll_clk` pulse beside the open `ref_clk` leg, with
@@ -254,28 +262,29 @@ of `make signoff_1_0_1` and `make signoff_1_1`. On the 1.2 sources the test
 passes, 0 of 2,760 restarts failing, in the release run
 ([runs/release-1.2.rst](runs/release-1.2.rst)).
 
-Open in release 2.0 (125 MHz grade), from the working build:
+Listed in release 2.0 (125 MHz grade), from its release run:
 
-- No release run yet. Both levels passed whole sign-off runs and the project's
-  checks passed in the working build, but the uninterrupted `make signoff
-  SIGNOFF_ARGS=--release` on a clean checkout, and `make signoff_1_2` after
-  it, have not been run.
-- The `l2_clk` phases from the layout's rise and fall arrivals are 3.985 ns
+- The `l2_clk` phases from the layout's rise and fall arrivals are 3.986 ns
   and more when both edges take the same derate, for a `pll_clk` of 50% duty.
   Taking an early fall against a late rise, with no pessimism removed, gives a
-  high phase of 3.745 ns at slow, under the interface's 3.9 ns. That reading is
-  listed as a miss until the interface says which one its bound means. The
-  input duty the tile needs is 48.94% to 51.27% on the same-derate reading
+  high phase of 3.737 ns and a low phase of 3.753 ns at slow, under the
+  interface's 3.9 ns. That reading is listed as a miss until the interface
+  says which one its bound means. The input duty the tile needs is 48.93% to
+  51.23% on the same-derate reading
   ([runs/l2_data_tile-125-clocks.rst](runs/l2_data_tile-125-clocks.rst)).
 - The bench prints 4.000 ns for the shortest phase whatever the layout does,
   since no run has delays.
-- The SRAM read path keeps +0.100 ns at slow in the partition, and the flat
-  tile +0.100 ns; the stop detector's race window widens to -0.35 to +0.77 ns
-  at slow, because repair buffered the stop flag's net.
+- Thin margins: the SRAM read path keeps +0.100 ns at slow in the partition,
+  and the flat tile +0.100 ns; the tile's hold is +0.069 ns (shift, fast) by
+  the partition views and +0.070 ns flat.
+- The stop detector's race window widens to -0.35 to +0.77 ns at slow
+  (-0.15 to +0.32 ns at fast), because repair buffered the stop flag's net.
+  Its window and release figures read the flow's own extraction, not
+  sign-off's.
 - The partition bench's ERROR_ROW test returns to 8.696 ns after its scan
-  step, so its reads after the core reset run at the 115 MHz period.
-- The exceptions document gives the grade's endpoint counts but not its
-  tables, which stay in the build.
+  step, so its reads after the core reset run at the 115 MHz period. The
+  bench is locked for this release.
+- `make signoff_1_1` and `make signoff_1_0_1` were not run again for 2.0.
 
 Known weaknesses:
 
@@ -338,8 +347,9 @@ goes through `tools/`.
 | `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 sources, and the 125 MHz grade's partition placement with both levels' early checks |
 | `make DESIGN=l2_bank all` | the partition from synthesis to GDS, picture and hand-off views |
 | `make DESIGN=l2_data_tile all` | the tile, on the partition's views |
-| `make signoff` | release 2.0: the 115 MHz layouts that the grade's pins are held to, the grade's sources, both levels of the grade to GDS, sign-off of `l2_bank_125` and `l2_data_tile_125`, and the project's own checks on them |
+| `make signoff` | release 2.0: the 115 MHz layouts that the grade's pins are held to, the 1.2 layouts that its clock analyses compare against, the grade's sources, both levels of the grade to GDS, sign-off of `l2_bank_125` and `l2_data_tile_125`, and the project's own checks on them |
 | `make g125_checks` | the project's own checks of the grade on its built layouts |
+| `make g125_clock_corners g125_clock_corners_case` | the grade's rate mux and `l2_clk` phase figures with one corner a session, against the two-corner runs |
 | `make g125_start` | the 1.2 layouts timed with the grade's constraints, failing endpoints by class |
 | `make signoff_1_2` | release 1.2: the layouts of 1.0.1, 1.1's ECOs, the top's second ECO, sign-off of `l2_bank_eco` and `l2_data_tile_eco2` and the project's own checks |
 | `make signoff_1_1` | release 1.1: the layouts of 1.0.1, both ECOs, sign-off of the ECO'd levels and the project's own checks |
