@@ -400,6 +400,23 @@ leg still enabled. However ``pll_clk`` then starts or restarts, relative to
 ``ref_clk``, the ``pll_clk`` leg passes no pulse until it has been shut
 through its own synchronizer, and it opens only through the normal switch.
 
+The bound applies at the ``l2_clk`` pin, with ``pll_clk`` at 50% duty at its
+port (the duty range the tile accepts is in the integration notes). A phase
+there is read from the rise and fall arrivals of one pair of edges, with the
+same derate on both: late with late, or early with early. We read it this
+way because a phase is the time between two edges of the same physical clock
+through the same cells. Those cells cannot be slow for one edge and fast for
+the next, so common path pessimism applies to the pair as it does to any
+path whose launch and capture share a clock. An early fall taken against a
+late rise has none of that pessimism removed, and gives a bound below any
+phase that one pair of edges can show.
+
+On the 125 MHz grade's layout the same-derate phases are 3.986 ns and more,
+and the cross-derated reading gives 3.737 ns (high) and 3.753 ns (low) at
+slow (run record *Clocks of the 125 MHz grade*). The requirement behind the
+3.9 ns does not yet say which reading it means, so the cross-derated figure
+stays a listed miss of the grade until it does.
+
 Resets
 ------
 

@@ -51,4 +51,4 @@ At the release bars the extra bench of the partition does not count, so its
 mutants are those of the tile bench alone (29 of 30 and 18 of 20). The
 layouts are byte for byte those of the earlier release run at commit
 ``0e9c03a``, whose only failure was ``record``. The project checks' figures
-are in the table of targets in the README.
+are in the table of targets of release 1.0 in the release history (``history.rst``).
