@@ -272,3 +272,5 @@ include grade125/release.mk
 include grade125/start.mk
 include grade125/clocks.mk
 include grade125/checks.mk
+include grade21/release.mk
+include grade21/checks.mk

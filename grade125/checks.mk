@@ -70,7 +70,7 @@ g125_view_arcs:
 # Sign-off's final netlists and extractions of both grade runs, the grade's own layouts and
 # constraints. The settle wait of scan_en counts 16 cycles of 8.0 ns.
 G125_TILE_CHECKS := $(G125_CHECKS)/tile
-G125_CHECK_TILE_VARIABLES = TOP_OUT=build/signoff/l2_data_tile_125 BANK_OUT=build/signoff/l2_bank_125 \
+G125_CHECK_TILE_VARIABLES = TOP_OUT=build/signoff/$(G125_TILE_LEVEL) BANK_OUT=build/signoff/$(G125_BANK_LEVEL) \
 	TILE_DEF=$(G125_CHECK_TOP)/l2_data_tile.def BANK_DEF=$(G125_CHECK_BANK)/l2_bank.def \
 	BANK_LEF=$(G125_CHECK_VIEWS)/l2_bank.lef CONSTRAINTS_DIR=$(G125_CHECK_SDC) TOP_BUILD=$(G125_TILE_CHECKS) \
 	PLL_PERIOD=$(G125_CHECK_PERIOD)
@@ -215,7 +215,7 @@ g125_switch_stop_netlist:
 	$(G125_NETLIST_RUN)/src/rtl/bank/%,$(call g125_rtl,$(G125_NETLIST_RUN))) $(G125_NETLIST_RUN)/top.v,,$(G125_NETLIST_RUN))
 	@failed=0; for run in rtl netlist; do log=$(G125_NETLIST_RUN)/$$run.log; start=$$(date +%s); \
 	$(call simulate_four_state,$(G125_NETLIST_RUN)/$$run.f,$(BENCH_TOP),$$log,+test=switch_stop); status=$$?; \
-	name="2.0 $$run, no probes ($$(( $$(date +%s) - start )) s)"; \
+	name="$(G125_RELEASE) $$$$run, no probes ($$(( $$(date +%s) - start )) s)"; \
 	[ $$run = netlist ] && name="$$name, top $(G125_CHECK_TOP)/l2_data_tile.v, partition RTL"; \
 	$(call no_probe_verdict,$$log,$$status,$$name); done; \
 	[ $$failed -eq 0 ] || { echo "g125_switch_stop_netlist: FAIL"; exit 1; }
@@ -290,7 +290,7 @@ g125_exception_endpoints:
 # grade's source folder. The tile's worst setup slack at 8.0 ns is at an input, so the budget
 # case raises the bank outputs' budget until they hold it, where 1.x cut it.
 G125_HANDOFF_VIEWS = $(G125_CHECK_VIEWS)/l2_bank.lef $(foreach corner,slow typ fast,$(G125_CHECK_VIEWS)/l2_bank_$(corner).lib)
-G125_HANDOFF_SETTINGS = HANDOFF=build/handoff_2_0 HANDOFF_WORK=build/handoff_2_0_work HANDOFF_RELEASE=2.0 \
+G125_HANDOFF_SETTINGS = HANDOFF=build/handoff_$(subst .,_,$(G125_RELEASE)) HANDOFF_WORK=build/handoff_$(subst .,_,$(G125_RELEASE))_work HANDOFF_RELEASE=$(G125_RELEASE) \
 	HANDOFF_CONSTRAINTS=$(G125_CHECK_SDC) \
 	HANDOFF_LAYOUT_l2_bank=$(G125_CHECK_BANK) HANDOFF_LAYOUT_l2_data_tile=$(G125_CHECK_TOP) \
 	HANDOFF_BANK_VIEWS=$(G125_CHECK_VIEWS) \

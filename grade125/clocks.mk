@@ -9,8 +9,8 @@ G125_BANK := $(G125_WORK)/l2_bank/final
 G125_BANK_VIEWS := $(G125_WORK)/l2_bank/views
 
 # Sign-off's extraction, one file a corner, where it exists; else the flow's own
-G125_TILE_PARASITICS := build/signoff/l2_data_tile_125/parasitics
-G125_BANK_PARASITICS := build/signoff/l2_bank_125/parasitics
+G125_TILE_PARASITICS := build/signoff/$(G125_TILE_LEVEL)/parasitics
+G125_BANK_PARASITICS := build/signoff/$(G125_BANK_LEVEL)/parasitics
 g125_extraction = $(if $(wildcard $(1)/slow_1p08V_125C.spef),SPEF_SLOW=$(1)/slow_1p08V_125C.spef SPEF_FAST=$(1)/fast_1p32V_m40C.spef)
 
 G125_TILE_SESSION = DESIGN=l2_data_tile FLOW_DIR=$(G125_SRC)/flow PREVIOUS=$(G125_TILE)/l2_data_tile.odb \

@@ -10,13 +10,19 @@
 .PHONY: g125_source g125_layouts
 
 G125 := build/g125
+G125_RELEASE := 2.0
+G125_BANK_LEVEL := l2_bank_125
+G125_TILE_LEVEL := l2_data_tile_125
+# A release built on the grade (2.1) names a folder of its own patches and flow files here.
+G125_EXTRA :=
 G125_SRC := $(G125)/src
 G125_WORK := $(G125)/work
 G125_STAGING := $(G125)/staging
-G125_PATCHES = $(sort $(wildcard grade125/*.patch))
-G125_FILES = $(G125_PATCHES) grade125/settings.tcl grade125/post_route.tcl
+G125_PATCHES = $(sort $(wildcard grade125/*.patch)) $(if $(G125_EXTRA),$(sort $(wildcard $(G125_EXTRA)/*.patch)))
+G125_EXTRA_FLOW = $(if $(G125_EXTRA),$(sort $(wildcard $(G125_EXTRA)/*.tcl)))
+G125_FILES = $(G125_PATCHES) $(G125_EXTRA_FLOW) grade125/settings.tcl grade125/post_route.tcl
 # what the copy takes from this checkout besides the 1.2 sources
-G125_TREE := Makefile flow scripts tools tests eco grade125
+G125_TREE := Makefile flow scripts tools tests eco grade125 grade21
 
 # The copy's make: $(call g125_make,TARGETS AND VARIABLES)
 g125_make = $(MAKE) --no-print-directory -C $(G125_SRC) $(1)
@@ -37,6 +43,7 @@ $(G125)/source/patched: $(G125)/source/inputs.md5
 	@cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/model $(ECO2_SRC)/tb $(ECO2_SRC)/constraints $(G125_STAGING)/
 	@cp grade125/settings.tcl $(G125_STAGING)/flow/lib/grade.tcl
 	@cp grade125/post_route.tcl $(G125_STAGING)/flow/lib/post_route.tcl
+	@$(if $(G125_EXTRA_FLOW),cp $(G125_EXTRA_FLOW) $(G125_STAGING)/flow/lib/)
 	@for file in $(G125_PATCHES); do echo "$$file" >> $(@D)/patch.log; \
 	patch -d $(G125_STAGING) -p1 --no-backup-if-mismatch -F0 --forward -i $(CURDIR)/$$file \
 	< /dev/null >> $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; echo "$$file does not apply"; exit 1; }; done

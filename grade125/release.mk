@@ -26,9 +26,9 @@ G125_SIGNOFF_STEPS = \
 	"1.2 layouts|$(MAKE) --no-print-directory g125_before_layouts" \
 	"grade sources|$(MAKE) --no-print-directory g125_source" \
 	"partition layout|$(call g125_make,DESIGN=l2_bank all)" \
-	"partition sign-off|signoff run signoff/l2_bank_125.toml -j 8 $(SIGNOFF_ARGS)" \
+	"partition sign-off|signoff run signoff/$(G125_BANK_LEVEL).toml -j 8 $(SIGNOFF_ARGS)" \
 	"tile layout|$(call g125_make,DESIGN=l2_data_tile all)" \
-	"tile sign-off|signoff run signoff/l2_data_tile_125.toml -j 8 $(SIGNOFF_ARGS)" \
+	"tile sign-off|signoff run signoff/$(G125_TILE_LEVEL).toml -j 8 $(SIGNOFF_ARGS)" \
 	$(G125_CHECK_STEPS) \
 	$(G125_CLOCK_STEPS)
 

@@ -250,12 +250,31 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         }
     }
 }
+# Spare scan flops stay off the chains, with their scan enable tied low.
+proc tied_low {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+            return 1
+        }
+    }
+    return 0
+}
 set flops 0
+set spares 0
 foreach inst $cells {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]] && [tied_low [$inst findITerm SCE]]} {
+        incr spares
+    } else {
         incr flops
     }
 }
+set chained_spares [llength [lsearch -all -glob [dict keys $on_chain] spare_*]]
+verdict {$chained_spares == 0} "$spares spare scan flops off the chains with scan enable tied low, $chained_spares on them"
 set plain 0
 foreach inst $cells {
     if {[dict exists $scan_twins [[$inst getMaster] getName]]} {

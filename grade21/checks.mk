@@ -1,0 +1,1 @@
+# Spare cell checks of release 2.1
