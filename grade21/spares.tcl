@@ -217,15 +217,13 @@ proc place_spare_groups {design {region_group ""}} {
     puts "spares: $total cells in [expr {[llength $spare_groups($design)] / 4}] groups"
 }
 
-# The rate mux group's latch and clock gate go back on the pll_clk port's net once the tree
-# is built. On the tree's leaves they would sit beside the leg gate with no lead on its clock.
-proc connect_spare_clock_cells {design} {
+# Clock pins of the spare latches and clock gates of the groups on a port's clock
+proc spare_clock_cell_pins {design} {
     global spare_groups spare_clock_kinds
     set block [ord::get_db_block]
-    set connected 0
+    set pins {}
     foreach {group patterns bound clock} $spare_groups($design) {
         if {[lindex $clock 0] ne "port"} continue
-        set net [[$block findBTerm [lindex $clock 1]] getNet]
         foreach {kind master_name count} $spare_clock_kinds {
             for {set index 0} {$index < $count} {incr index} {
                 set inst [$block findInst [spare_name $group $kind $index]]
@@ -235,12 +233,32 @@ proc connect_spare_clock_cells {design} {
                 foreach pin {CLK GATE_N} {
                     set iterm [$inst findITerm $pin]
                     if {$iterm ne "NULL"} {
-                        $iterm connect $net
-                        incr connected
+                        lappend pins [list [lindex $clock 1] $iterm]
                     }
                 }
             }
         }
+    }
+    return $pins
+}
+
+# The rate mux group's latch and clock gate leave pll_clk while its tree is built. As two more
+# sinks they gave the tree a third level, 0.13 ns later at the leg gate than on 2.0.
+proc disconnect_spare_clock_cells {design} {
+    foreach pair [spare_clock_cell_pins $design] {
+        [lindex $pair 1] disconnect
+    }
+}
+
+# The rate mux group's latch and clock gate go back on the pll_clk port's net once the tree
+# is built. On the tree's leaves they would sit beside the leg gate with no lead on its clock.
+proc connect_spare_clock_cells {design} {
+    set block [ord::get_db_block]
+    set connected 0
+    foreach pair [spare_clock_cell_pins $design] {
+        lassign $pair port iterm
+        $iterm connect [[$block findBTerm $port] getNet]
+        incr connected
     }
     puts "spares: $connected clock pins on the port nets"
 }
