@@ -67,3 +67,34 @@ g125_spare_reach_case:
 	[ $$missing -eq 0 ] || exit 1; \
 	echo "$@ $$(( $$(date +%s) - start )) s"; \
 	echo "the spare check failed on the moved readout buffer and the latch on the leaf net, as it must"
+
+# IR drop feed
+# The [power] sources of the top's sign-off must be the feed points of the layout as built. The
+# case drops one point from the table and must fail.
+.PHONY: g21_ir_sources g21_ir_sources_case
+IR_SOURCES := $(G21)/checks/ir_sources
+IR_SOURCES_TOML := signoff/l2_data_tile_125_spare.toml
+ir_sources_table = sed -n '/^\[power\]/,$$p' $(1) | grep -E '^\s*\["TopMetal2"|^sources\.|^\]|^\[power\]'
+ir_sources_compare = ODB=$(G21)/work/l2_data_tile/final/l2_data_tile.odb OUT=$(IR_SOURCES)/layout.toml \
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit scripts/ir_sources.tcl > $(IR_SOURCES)/generate.log 2>&1 \
+	|| { tail -5 $(IR_SOURCES)/generate.log; exit 1; }; \
+	$(call ir_sources_table,$(1)) > $(IR_SOURCES)/table.toml; \
+	$(call ir_sources_table,$(IR_SOURCES)/layout.toml) > $(IR_SOURCES)/layout_table.toml; \
+	[ -s $(IR_SOURCES)/table.toml ] || { echo "FAIL  no [power] sources in $(1)"; exit 1; }; \
+	diff $(IR_SOURCES)/table.toml $(IR_SOURCES)/layout_table.toml > $(IR_SOURCES)/diff.txt \
+	|| { head -5 $(IR_SOURCES)/diff.txt; echo "FAIL  the [power] sources of $(1) are not the layout's"; exit 1; }; \
+	echo "pass  $$(grep -c TopMetal2 $(IR_SOURCES)/table.toml) feed points of $(1) are the layout's"
+
+g21_ir_sources: SHELL := /bin/bash
+g21_ir_sources:
+	@mkdir -p $(IR_SOURCES)
+	@$(call ir_sources_compare,$(IR_SOURCES_TOML))
+
+g21_ir_sources_case: SHELL := /bin/bash
+g21_ir_sources_case:
+	@mkdir -p $(IR_SOURCES)
+	@awk '/"TopMetal2"/ && !dropped { dropped = 1; next } { print }' $(IR_SOURCES_TOML) > $(IR_SOURCES)/case.toml
+	@if ( $(call ir_sources_compare,$(IR_SOURCES)/case.toml) ) > $(IR_SOURCES)/case.log 2>&1; then \
+	echo "g21_ir_sources passed a table without one of the layout's feed points"; exit 1; fi
+	@grep FAIL $(IR_SOURCES)/case.log
+	@echo "g21_ir_sources failed on the table without one feed point, as it must"

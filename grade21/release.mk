@@ -16,7 +16,8 @@ g21_layouts:
 
 # The grade's steps with its variables set for 2.1, then the spare checks
 G21_STEPS = \
-	"spare reach|$(MAKE) --no-print-directory g21_spare_reach g21_spare_reach_case"
+	"spare reach|$(MAKE) --no-print-directory g21_spare_reach g21_spare_reach_case" \
+	"IR drop feed|$(MAKE) --no-print-directory g21_ir_sources g21_ir_sources_case"
 
 g21_signoff_steps: SHELL := /bin/bash
 g21_signoff_steps:
