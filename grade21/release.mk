@@ -17,8 +17,18 @@ g21_layouts:
 # The grade's steps with its variables set for 2.1, then the spare checks
 G21_STEPS = \
 	"spare reach|$(MAKE) --no-print-directory g21_spare_reach g21_spare_reach_case" \
-	"IR drop feed|$(MAKE) --no-print-directory g21_ir_sources g21_ir_sources_case"
+	"IR drop feed|$(MAKE) --no-print-directory g21_ir_sources g21_ir_sources_case" \
+	"2.1 digest|$(MAKE) --no-print-directory g21_digest"
 
 g21_signoff_steps: SHELL := /bin/bash
 g21_signoff_steps:
 	@$(call signoff_steps,$(G125_SIGNOFF_STEPS) $(G21_STEPS),)
+
+# The base of later metal-only changes: a digest of 2.1's final databases and GDS at both
+# levels, which the release run records and any later build of 2.1 is compared with.
+.PHONY: g21_digest
+G21_DIGEST_FILES = $(foreach level,l2_bank l2_data_tile,$(foreach kind,odb gds,$(G21)/work/$(level)/final/$(level).$(kind)))
+g21_digest:
+	@mkdir -p $(G21)/checks
+	@sha256sum $(G21_DIGEST_FILES) | sed 's#  $(G21)/work/#  #' > $(G21)/checks/digest.sha256
+	@cat $(G21)/checks/digest.sha256

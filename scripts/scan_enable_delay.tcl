@@ -127,11 +127,26 @@ proc worst_arrival {pin} {
 
 # Scan flops are the cells with a scan data pin; a clock gate's SCE is its test enable. A
 # linked hierarchy may list the partitions' cells under * already, so pins go by full name.
+# Spare scan flops are off the chains, with their scan enable tied low, and are counted apart.
+set spare_enables 0
+proc tied_low {pin} {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+        if {[get_property [get_cells -of_objects $driver] ref_name] eq "sg13g2_tielo"} {
+            return 1
+        }
+    }
+    return 0
+}
 proc scan_enable_pins {pattern} {
+    global spare_enables
     set pins {}
     foreach cell [get_cells -quiet $pattern] {
         if {[get_pins -quiet -of_objects $cell -filter "lib_pin_name == SCD"] ne ""} {
             set pin [get_pins -of_objects $cell -filter "lib_pin_name == SCE"]
+            if {[string match spare_* [get_name $cell]] && [tied_low $pin]} {
+                incr spare_enables
+                continue
+            }
             dict set pins [get_full_name $pin] $pin
         }
     }
@@ -168,8 +183,8 @@ dict for {name pin} $enable_pins {
 if {[llength $unreached]} {
     fail_now "[llength $unreached] scan enable pins are not reached from scan_en, first [lindex $unreached 0]"
 }
-puts [format "%s %s: %d scan flops, farthest %s at %.3f ns (%s)" $design $level [dict size $enable_pins] \
-    $farthest $longest $wires]
+puts [format "%s %s: %d scan flops, farthest %s at %.3f ns (%s); %d spare scan flops with scan enable tied low" \
+    $design $level [dict size $enable_pins] $farthest $longest $wires $spare_enables]
 
 # top: the partition pins for the partition run
 if {$level eq "top"} {
