@@ -50,3 +50,42 @@ proc summed_extraction_net {line} {
     }
     return ""
 }
+
+# Antenna check of a written DEF by OpenROAD, the check that sign-off runs. The layout tool's
+# own check_antennas reads a hardened partition's pin gate area only from the layer its LEF
+# names (Metal4), and passed a 222 um Metal3 run into a partition input that OpenROAD's check
+# finds at a ratio of 251. Returns the names of the nets that break a rule.
+proc open_antenna_nets {def lefs report} {
+    set script [file rootname $report].tcl
+    set channel [open $script w]
+    foreach lef $lefs {
+        puts $channel [list read_lef $lef]
+    }
+    puts $channel [list read_def $def]
+    puts $channel [list check_antennas -report_file $report]
+    close $channel
+    file delete $report
+    if {[catch {exec openroad -threads 4 -no_splash -exit $script > [file rootname $report].log 2>@1} message]} {
+        error "open_antenna_nets: OpenROAD stopped on $script: $message"
+    }
+    set log [open [file rootname $report].log r]
+    set text [read $log]
+    close $log
+    if {![regexp {Found (\d+) net violations} $text - count]} {
+        error "open_antenna_nets: no count of net violations in [file rootname $report].log"
+    }
+    set nets {}
+    if {[file exists $report]} {
+        set channel [open $report r]
+        foreach line [split [read $channel] "\n"] {
+            if {[regexp {^Net: (\S+)} $line - name]} {
+                lappend nets $name
+            }
+        }
+        close $channel
+    }
+    if {[llength $nets] != $count} {
+        error "open_antenna_nets: OpenROAD counted $count nets, the report names [llength $nets]"
+    }
+    return $nets
+}
