@@ -1,5 +1,5 @@
-# The partition of the 125 MHz grade (release 2.0): the 1.2 sources laid out again with pll_clk
-# at 8.0 ns, in the grade's own build tree.
+# The partition of release 2.1: the 125 MHz grade laid out again with spare cells, in its own
+# build tree.
 include = "signoff/l2_bank_125_spare.limits.toml"
 design = "designs/l2_bank_125_spare.json"
 

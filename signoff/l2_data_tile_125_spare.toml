@@ -1,5 +1,5 @@
-# The tile of the 125 MHz grade (release 2.0): the 1.2 sources laid out again with pll_clk at
-# 8.0 ns on the grade's partition, in the grade's own build tree.
+# The tile of release 2.1: the 125 MHz grade laid out again with spare cells, on the 2.1
+# partition, in its own build tree.
 include = "signoff/l2_data_tile_125_spare.limits.toml"
 design = "designs/l2_data_tile_125_spare.json"
 # The tile is 18 mm2 with 81,000 cells, so every tool gets three times its usual time.
@@ -108,6 +108,13 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan and stitched after the first placement, so the chain tails reach the compactor only in the layout"
 
+
+# The rate mux spare group's latch, transparent while pll_clk is low, is not in the RTL. Its D is
+# tied low and its Q is open; it stands ready for a metal-only change of the stop detector.
+[[allow]]
+what = "latch"
+names = ["spare_rate_mux_latch_0"]
+reason = "spare latch of the rate mux group, D tied low and Q open, clocked from the pll_clk port net for a later metal-only change"
 
 # The grade is a drop-in for the 115 MHz tile, so its ports, pins, pin order and outline are
 # those of the 115 MHz layout, which releases 1.1 and 1.2 kept as they were.
