@@ -160,7 +160,13 @@ foreach corner $session_corners {
     foreach cell [list $low $free] {
         report_dcalc -scene $corner -from [pin_of $cell RESET_B] -to [pin_of $cell Q] -digits 3
     }
+    # The flag's OR may stand behind repair buffers, as on 2.1.
     set combiner [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [pin_of $free RESET_B]] -filter "direction==output"]]
+    while {[llength [get_pins -of_objects $combiner -filter "direction==input"]] == 1} {
+        set input [get_pins -of_objects $combiner -filter "direction==input"]
+        report_dcalc -scene $corner -from $input -to [get_pins -of_objects $combiner -filter "direction==output"] -digits 3
+        set combiner [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction==output"]]
+    }
     foreach input {A B} {
         report_dcalc -scene $corner -from [pin_of $combiner $input] -to [get_pins -of_objects $combiner -filter "direction==output"] -digits 3
     }
