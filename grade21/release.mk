@@ -32,3 +32,11 @@ g21_digest:
 	@mkdir -p $(G21)/checks
 	@sha256sum $(G21_DIGEST_FILES) | sed 's#  $(G21)/work/#  #' > $(G21)/checks/digest.sha256
 	@cat $(G21)/checks/digest.sha256
+
+# Hand-off set of 2.1 with its read-back, and the grade's project checks on the 2.1 layouts
+.PHONY: g21_handoff g21_checks
+g21_handoff:
+	@$(call g21_make,g125_handoff)
+
+g21_checks:
+	@$(call g21_make,g125_checks)

@@ -29,6 +29,21 @@ l2_bank_125,setup_slack_ns,0.100695
 l2_bank_125,synth_cells,10752
 l2_bank_125,timed_endpoints,21531
 l2_bank_125,wire_length_um,1.85109e+06
+l2_bank_125_spare,bench_l2_clk_min_phase_ns,4
+l2_bank_125_spare,bench_read_latency_cycles,4
+l2_bank_125_spare,bench_tile_gbps,16
+l2_bank_125_spare,cell_area_um2,358676
+l2_bank_125_spare,core_area_um2,1.96576e+06
+l2_bank_125_spare,die_area_um2,1.99062e+06
+l2_bank_125_spare,excepted_endpoints,0
+l2_bank_125_spare,exceptions,5
+l2_bank_125_spare,hold_slack_ns,0.132518
+l2_bank_125_spare,period_ns,8
+l2_bank_125_spare,power_mw,30.587
+l2_bank_125_spare,setup_slack_ns,0.112284
+l2_bank_125_spare,synth_cells,10752
+l2_bank_125_spare,timed_endpoints,21531
+l2_bank_125_spare,wire_length_um,1.84953e+06
 l2_bank_eco,bench_l2_clk_min_phase_ns,4.348
 l2_bank_eco,bench_read_latency_cycles,4
 l2_bank_eco,bench_tile_gbps,14.719
@@ -76,6 +91,22 @@ l2_data_tile_125,setup_slack_ns,0.69348
 l2_data_tile_125,synth_cells,4611
 l2_data_tile_125,timed_endpoints,15360
 l2_data_tile_125,wire_length_um,1.22631e+06
+l2_data_tile_125_spare,bench_l2_clk_min_phase_ns,4
+l2_data_tile_125_spare,bench_read_latency_cycles,4
+l2_data_tile_125_spare,bench_tile_gbps,16
+l2_data_tile_125_spare,cell_area_um2,144401
+l2_data_tile_125_spare,core_area_um2,1.82556e+07
+l2_data_tile_125_spare,die_area_um2,1.84391e+07
+l2_data_tile_125_spare,excepted_endpoints,5406
+l2_data_tile_125_spare,exceptions,38
+l2_data_tile_125_spare,hold_slack_ns,0.067958
+l2_data_tile_125_spare,max_delays_ns,7
+l2_data_tile_125_spare,period_ns,8
+l2_data_tile_125_spare,power_mw,129.466
+l2_data_tile_125_spare,setup_slack_ns,0.725943
+l2_data_tile_125_spare,synth_cells,4600
+l2_data_tile_125_spare,timed_endpoints,15360
+l2_data_tile_125_spare,wire_length_um,1.21742e+06
 l2_data_tile_eco,bench_l2_clk_min_phase_ns,4.348
 l2_data_tile_eco,bench_read_latency_cycles,4
 l2_data_tile_eco,bench_tile_gbps,14.719

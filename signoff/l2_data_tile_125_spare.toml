@@ -66,13 +66,13 @@ reason = "the rate mux stop detector: each level of pll_clk clears the ref_clk s
 scheme = "other"
 from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.pll_enable", "u_rate_mux.pll_free"]
-reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value or either value is safe. A restart edge of a low stop, with the pll_clk leg on, from 0.35 ns before to 0.77 ns after the 4th ref_clk edge (slow; -0.15 to +0.32 ns at fast, on the 2.0 layout at 8.0 ns) can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
+reason = "the stop flag clears the pll_clk leg's enable and release flag asynchronously; it rises only while pll_clk has stood still for 60 ns and falls only with a pll_clk edge, where the flops' D equals their reset value or either value is safe. A restart edge of a low stop, with the pll_clk leg on, from 0.23 ns before to 0.77 ns after the 4th ref_clk edge (slow; -0.10 to +0.32 ns at fast, on the 2.1 layout at 8.0 ns) can put a runt on l2_clk: a listed weakness, analysed in the plan under Stop detector window"
 
 [[crossing]]
 scheme = "other"
 from = ["u_rate_mux.high_seen[3]", "u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.u_ref_off_pll_sync.first", "u_rate_mux.u_ref_off_pll_sync.q"]
-reason = "the stop flag clears the pll_clk leg's synchronizer of the ref_clk leg's state to 'off' asynchronously. The first stage's D is ref_enable, so the reason of the entry above does not hold; the release follows a pll_clk edge instead. After a low stop the same rise clocks the synchronizer (removal margin +1.195 ns at slow, +0.486 ns at fast, on the 2.0 layout), after a high stop the next rise comes half a period later (recovery +2.658 and +3.453 ns). At the first rise after the release the second stage samples the first stage's cleared value, which is its own clear value, so only the first stage can go metastable, with a period to settle before the second samples it. A runt flag near the detector's own window can clear the enable and release flags and miss this one: an estimated restart band of -0.27 to -0.10 ns at slow, listed in the plan under Stop detector window"
+reason = "the stop flag clears the pll_clk leg's synchronizer of the ref_clk leg's state to 'off' asynchronously. The first stage's D is ref_enable, so the reason of the entry above does not hold; the release follows a pll_clk edge instead. After a low stop the same rise clocks the synchronizer (removal margin +1.219 ns at slow, +0.502 ns at fast, on the 2.1 layout), after a high stop the next rise comes half a period later (recovery +2.771 and +3.496 ns). At the first rise after the release the second stage samples the first stage's cleared value, which is its own clear value, so only the first stage can go metastable, with a period to settle before the second samples it. A runt flag near the detector's own window can clear the enable and release flags and miss this one: an estimated restart band of -0.27 to -0.10 ns at slow on the 2.0 layout, listed in the plan under Stop detector window"
 
 # Each mode now leaves its running leg's enable free, so the timer follows each enable into
 # the other leg's synchronizer, which the case values hid before.
