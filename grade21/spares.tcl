@@ -43,8 +43,12 @@ set spare_groups(l2_data_tile) {
     rate_mux    {u_rate_mux.* u_clock_control.*}                           60  {port pll_clk}
     ring_node   {u_ring_node.* u_registers.*}                              250 flop
     march       {u_march_sequencer.*}                                      250 flop
-    scan_codec  {u_scan_codec.*}                                           250 flop
+    scan_codec  {u_scan_codec.*}                                           500 flop
 }
+
+# The codec's 13 cells stand by the partitions' chain pins and the scan ports, up to 3.2 mm
+# apart, and repair moves the centre of so few cells by some 300 um after the group is placed,
+# so its reach is held to 500 um.
 
 # The partition's stage-D and response paths keep about 0.1 ns at 8.0 ns. Their group
 # stands this far south of their centre, below the response registers, so that its cells

@@ -134,10 +134,39 @@ proc check_annotation {} {
     if {![regexp {Found (\d+) partially unannotated drivers} $text -> partly]} {
         fail_now "the parasitic annotation report could not be read"
     }
-    if {$missing > 0 || $partly > 0} {
-        fail_now "$missing drivers have no extracted parasitics and $partly have them in part"
+    # An open output, such as a spare cell's, drives no net and needs no parasitics.
+    set open 0
+    if {$missing > 0} {
+        with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+        set listed 0
+        set inside 0
+        foreach line [split $listing "\n"] {
+            set name [string trim $line]
+            if {[regexp {^Found \d+ unannotated drivers} $name]} {
+                set inside 1
+                continue
+            }
+            if {[regexp {^Found } $name]} {
+                set inside 0
+            }
+            if {!$inside || $name eq ""} continue
+            incr listed
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                fail_now "the unannotated driver $name is not a pin"
+            }
+            if {[get_nets -quiet -of_objects $pin] eq ""} {
+                incr open
+            }
+        }
+        if {$listed != $missing} {
+            fail_now "the parasitic annotation report lists $listed unannotated drivers, not $missing"
+        }
     }
-    puts "pass  every driver has extracted parasitics, in full"
+    if {$missing - $open > 0 || $partly > 0} {
+        fail_now "[expr {$missing - $open}] drivers have no extracted parasitics and $partly have them in part"
+    }
+    puts "pass  every driver has extracted parasitics, in full ($open open outputs left out)"
 }
 
 # Reads one mode's constraints as sign-off does, with the tree built and clocks propagated.
