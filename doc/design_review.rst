@@ -478,3 +478,87 @@ record's runs (``make g125_start``) are not part of it.
      - Sign-off's ``die_area_um2`` goals and ``[frozen]`` ports, pins, pin
        order and outline against the 115 MHz layouts (both pass), and
        ``make g125_tile_checks`` (partition utilization 52.8%).
+
+Cases of releases 2.1 and 2.1.1 (spare cells and the first metal-only change)
+-----------------------------------------------------------------------------
+
+The order for 2.1 and 2.1.1 was read for what fails in ordinary operation,
+at limits and mode changes, and against the budgets. Cases R28 and R31 and
+the points below them are answered by 2.1. R29, R30 and R32 belong to the
+metal-only change of 2.1.1, which has not been made yet, and stay open with
+it. The runs on the 2.1 layouts are steps of ``make signoff`` (release 2.1)
+unless named otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - R28
+     - Sign-off fed the top along every TopMetal2 strap, so the partitions'
+       current never crossed the top's grid and the top's drop showed
+       little.
+     - The top is fed at 142 ``VDD`` and 143 ``VSS`` points on the west and
+       south edges, from the layout (``scripts/ir_sources.tcl``). The notch
+       channel's ``VDD`` stubs, which had no cut to TopMetal2, are joined.
+       No supply pin moves or is added.
+     - Sign-off's ``ir`` on 2.0 with the old feed (1.48%) and the new one
+       (1.95%, 0.64% with the stubs joined), and on 2.1 (``ir`` of
+       ``l2_data_tile_125_spare``); ``make g21_ir_sources`` and its case;
+       run record *IR drop fed at the outline*.
+   * - R29
+     - A restart of a low stop with the ``pll_clk`` leg on can put a runt on
+       ``l2_clk``, and latching the allow alone leaves the window.
+     - Release 2.1.1, with the low stop's term latched ahead of the OR.
+     - Open: the window analysis and the case table of 2.1.1 are not yet
+       run. The window on 2.1 is the release run's step *rate mux window*.
+   * - R30
+     - The window that a latch leaves is its setup, D-to-Q and path to the
+       gate less its clock's lead, and a SIGNOFF PASS says nothing of it.
+     - Release 2.1.1: a gating check of the latch's path and the whole
+       window in the record.
+     - Open with 2.1.1. The lead that 2.1 gives the latch is measured by
+       ``make g21_spare_reach``.
+   * - R31
+     - Spare flops left to the tree would hang the rate mux group's latch on
+       ``l2_clk`` or beside the leg gate, with no lead.
+     - Spare flops are on their group's clock net before the tree. The rate
+       mux group's latch and clock gate are kept off the ``pll_clk`` tree
+       while it is built (as two more sinks they gave it a third level, and
+       the leg gate's pin came 0.13 ns later than on 2.0) and then go on the
+       ``pll_clk`` port net.
+     - ``make g21_spare_reach`` and its case: every spare of the table
+       placed, tied and open, clock pins on clock nets, and the latch and
+       clock gate leading the leg gate's clock pin at slow and fast.
+   * - R32
+     - A cell in series with ``pll_clk`` would move the phases and the input
+       duty after the base is fixed.
+     - Release 2.1.1 adds no cell on that path.
+     - Open with 2.1.1. The 2.1 figures it must not worsen are the release
+       run's step *l2_clk phases*.
+   * - lesser
+     - Spares beside the partition's stage-D and response registers could
+       take the sites of paths that keep about 0.1 ns.
+     - That group stands 60 um south of the registers' centre.
+     - Partition sign-off of ``l2_bank_125_spare``: setup +0.112 ns at
+       slow in ``full`` (2.0: +0.101 ns); ``make g125_sram_clock`` with the
+       2.1 variables (read path +0.112 ns).
+   * - lesser
+     - A later build of 2.1 could differ from the released base that a
+       metal-only change starts from.
+     - The release run records a digest of both levels' final databases
+       and GDS.
+     - ``make g21_digest``, a step of the release run.
+   * - 2.0 reading
+     - The plan named the testbench's author; the interface did not say
+       how its 3.9 ns phase bound reads the rise and fall arrivals; the
+       README had 370 lines.
+     - The plan says what the bench is written from; the interface states
+       the same-derate reading and its reason, with the cross-derated
+       figure kept as a listed miss; the README is short, with the history
+       in ``runs/history.rst``.
+     - Read in full: the plan's *Verification*, the interface's *Core clock
+       and rate switch*, and the README.

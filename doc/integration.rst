@@ -413,3 +413,45 @@ a miss of the grade (run record *Clocks of the 125 MHz grade*).
 
 The grade's hand-off set (``make g125_handoff``, in ``build/handoff_2_0``)
 has the same files as 1.2's, with the SDC by mode at 8.0 ns.
+
+Release 2.1: spare cells and the supply feed
+--------------------------------------------
+
+Release 2.1 is the 125 MHz grade laid out again with spare cells, and it is
+the grade's tape-out base. Later changes of the grade are made in metal and
+vias alone. Nothing changes at the pins: the outline, pins, pin order, modes,
+clocks, timing budgets and duty range are those of 2.0, and sign-off's
+``[frozen]`` tables hold them against the 115 MHz layouts as for 2.0. Each
+partition holds 48 spare cells and the top 50, with their tie cells (about
+0.1% of the partition's cell area). The spares are listed by group in the
+plan (*Spare cells*).
+
+From 2.1 the top's drop is judged as the chip will feed it, at the outline.
+The chip's grid must join the tile's ``VDD`` and ``VSS`` on its west and
+south edges, where sign-off places one feed point on each strap end (142 for
+``VDD``, 143 for ``VSS``, written by ``scripts/ir_sources.tcl``). Every
+TopMetal2 strap ends on the west edge, 10.08 um inside the outline, 4 um wide
+at a 60 um pitch per net, with the lower edge of ``VSS`` at y = 19.84 + 60k um
+and ``VDD`` 8 um above it. No TopMetal2 strap ends on the south edge. There
+71 TopMetal1 straps of each net end 10.71 um (``VSS``) and 14.49 um (``VDD``)
+inside the outline, and each joins the lowest TopMetal2 strap of its net.
+Because the lowest ``VSS`` strap lies between the south edge and the lowest
+``VDD`` strap, the chip's ``VDD`` reaches the south edge through those
+TopMetal1 ends only. The notch edges also carry strap ends (35 ``VDD`` and 36
+``VSS`` on the vertical one), but the tile does not count on them, since the
+L2 controller's grid need not join them. How the chip's grid bridges the
+10 to 14.5 um between the outline and the strap ends is for the chip's grid
+to settle.
+
+The partitions keep taking their current from their TopMetal1 pins under the
+tile's TopMetal2 straps. The 3% static drop per rail is shared as 1.0% inside
+a partition and 2.0% in the top. With the outline feed the 2.0 layout's top
+read 1.95% on ``VDD``, because the ``VDD`` TopMetal1 stubs of the notch
+channel over banks 2 and 3 had no cut to their TopMetal2 strap. 2.1 joins
+them (run record *IR drop fed at the outline*). The supply pins are those of
+2.0, and none is added.
+
+The hand-off set of 2.1 (``make g21_handoff``, in ``build/handoff_2_1``) has
+the same files as 2.0's. The release run
+records a digest of 2.1's final databases and GDS (``make g21_digest``), which
+any later build of 2.1 is compared with before a metal-only change.

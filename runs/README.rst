@@ -30,6 +30,7 @@ route8, 260 rows            route      +0.554   0      +0.065    0        0     
 route9, 260 rows            route      +0.528   0      +0.065    0        0     363,248     ``l2_bank-bank-input-hold.rst``
 ECO of 1.1 on route9        ECO        +0.497   0      +0.065    0        0     364,417     ``release-1.1-eco.rst``
 2.0 at 8.0 ns, 260 rows     route      +0.101   0      +0.137    1 track  0     357,970     ``l2_data_tile-125-layout.rst``
+2.1, spare cells            route      +0.112   0      +0.133    1 track  0     358,676     ``l2-125-spare-layouts.rst``
 =========================== ========== ======== ====== ========= ======== ===== =========== ======================================
 
 The clock tree and the global-route settings of the partition were decided in
@@ -59,6 +60,7 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 16, ECO of 1.1 on run 15            ECO        +0.310   0      +0.264 / +0.077   0        0     143,826     ``release-1.1-eco.rst``
 17, ECO of 1.2 on run 16            ECO        +0.310   0      +0.264 / +0.077   0        0     143,831     ``release-1.2-eco.rst``
 18, 2.0 at 8.0 ns, pin budgets      GDS        +0.693   0      +0.248 / +0.069   1 track  0     144,261     ``l2_data_tile-125-layout.rst``
+19, 2.1, spares, outline feed      GDS        +0.726   0      +0.249 / +0.068   4 tracks 0     144,401     ``l2-125-spare-layouts.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 
 Runs 1 to 9 miss hold only on the bank inputs, apart from ``scan_out[7]`` in
@@ -85,3 +87,8 @@ layout at 8.0 ns, with sign-off's figures from the release run of 2.0
 (``release-2.0.rst``), whose layouts are byte for byte those of the working build;
 overflow is the last global-route pass, and area the cells without macros, fill or
 decap (the top's without its partitions).
+
+Release 2.1 lays the grade out again with spare cells (``l2-125-spare-layouts.rst``,
+whose last rows above come from the whole sign-off runs of ``l2_bank_125_spare`` and
+``l2_data_tile_125_spare`` on the working build) and feeds the top's IR drop at its
+outline (``l2_data_tile-ir-feed.rst``). Its release run is ``release-2.1.rst``.

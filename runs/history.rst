@@ -1,9 +1,10 @@
 Release history of the tile
 ===========================
 
-The tile has had five releases. Release 1.0 was the first signed off, 1.0.1
+The tile has had six releases. Release 1.0 was the first signed off, 1.0.1
 answered the points raised on it, 1.1 and 1.2 changed the routed databases
-by ECO, and 2.0 laid out 1.2's sources again as the 125 MHz grade. The
+by ECO, 2.0 laid out 1.2's sources again as the 125 MHz grade, and 2.1 laid
+the grade out again with spare cells as its tape-out base. The
 README gives only the current release of each grade, and this record keeps
 the rest.
 
@@ -18,11 +19,16 @@ Releases
      - commit
      - what it is
      - sign-off
+   * - 2.1
+     - ``c0ff345``
+     - the 125 MHz grade laid out again with spare cells, its top fed at the
+       outline (`release-2.1.rst <release-2.1.rst>`__)
+     - ``make signoff``
    * - 2.0
      - ``0b6c21b``
      - the 125 MHz grade: the 1.2 sources laid out again with ``pll_clk`` at
        8.0 ns (`release-2.0.rst <release-2.0.rst>`__)
-     - ``make signoff``
+     - ``make signoff_2_0`` (``make signoff`` at ``0b6c21b``)
    * - 1.2
      - ``eb04143``
      - 1.1 with the rate mux's stop inside a switch fixed by a second ECO of
