@@ -552,6 +552,16 @@ unless named otherwise.
      - The release run records a digest of both levels' final databases
        and GDS.
      - ``make g21_digest``, a step of the release run.
+   * - lesser, 2.1.1
+     - The used latch needs its sign-off entries and a crossing; the earlier
+       ECOs' placement and fill steps would fail ``base_layers``; the router
+       may move other wires; the band where a runt flag splits the clears
+       must be read again on 2.1; the figure that the attempts are judged by
+       must be set first.
+     - Release 2.1.1.
+     - Open with 2.1.1. 2.1 lists its spare latch under ``[[allow]]`` with
+       its reason, and its release run records the digest that 2.1.1 starts
+       from.
    * - 2.0 reading
      - The plan named the testbench's author; the interface did not say
        how its 3.9 ns phase bound reads the rise and fall arrivals; the
