@@ -112,3 +112,48 @@ spare cells' open outputs as drivers without parasitics, and the scan codec
 group's reach exceeded its bound. Commit ``c0ff345`` fixes both (run record
 of the 2.1 layouts). That attempt signed off nothing and is not the release
 run.
+
+Release 2.0 from the same checkout
+----------------------------------
+
+After the run above, ``make signoff_2_0 SIGNOFF_ARGS=--release`` ran in the
+same checkout and build (4,856 s; its step logs go to
+``build/signoff_steps_2_0``). It builds and signs off release 2.0 from 2.0's
+files in ``build/g125``, so 2.1's patches do not reach it::
+
+    pass  115 MHz layouts (4 s)
+    pass  1.2 layouts (225 s)
+    pass  grade sources (0 s)
+    pass  partition layout (68 s)
+    pass  partition sign-off (575 s)
+            SIGNOFF PASS l2_bank_125: 31 passed; not applicable: rebuilt, levels, faults
+    pass  tile layout (91 s)
+    pass  tile sign-off (3391 s)
+            SIGNOFF PASS l2_data_tile_125: 32 passed; not applicable: rebuilt, faults
+    pass  partition clock tree (2 s)
+    pass  partition views by mode (3 s)
+    pass  tile checks (47 s)
+    pass  tile check cases (29 s)
+    pass  scan flush (21 s)
+    pass  scan capture (30 s)
+    pass  rate mux restarts (28 s)
+    pass  pll_clk stopped in a switch (50 s)
+    pass  random starts (90 s)
+    pass  switch stops at the ports (14 s)
+    pass  error row (1 s)
+    pass  four-state reset (0 s)
+    pass  timing exceptions (29 s)
+    pass  hand-off views (140 s)
+    pass  rate mux window (9 s)
+    pass  l2_clk phases (7 s)
+    pass  SRAM clock plan (2 s)
+    24 passed, 0 failed
+
+The final databases and GDS of both 2.0 levels are byte for byte those of
+2.0's own release run. ``make signoff_1_2``, ``make signoff_1_1`` and ``make
+signoff_1_0_1`` were not run for 2.1; the 1.2 layouts were rebuilt by the
+step *1.2 layouts* of both runs and not signed off.
+
+Continuous integration (``.ci/run`` with ``HOME`` unset) passed 13 of 13 on
+a clean clone of main at ``ab257e8`` (436 s), which adds only records to
+``c0ff345``.
