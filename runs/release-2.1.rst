@@ -154,6 +154,7 @@ The final databases and GDS of both 2.0 levels are byte for byte those of
 signoff_1_0_1`` were not run for 2.1; the 1.2 layouts were rebuilt by the
 step *1.2 layouts* of both runs and not signed off.
 
-Continuous integration (``.ci/run`` with ``HOME`` unset) passed 13 of 13 on
+Continuous integration (``.ci/run`` with ``HOME`` unset) passed 13 of 13 on a
+clean clone of the release commit ``c0ff345`` (477 s), and on
 a clean clone of main at ``ab257e8`` (436 s), which adds only records to
 ``c0ff345``.
