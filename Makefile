@@ -277,3 +277,4 @@ include grade21/release.mk
 include grade21/checks.mk
 include grade211/release.mk
 include grade211/runt_sim.mk
+include deriv30/release.mk

@@ -594,3 +594,77 @@ otherwise.
        in ``runs/history.rst``.
      - Read in full: the plan's *Verification*, the interface's *Core clock
        and rate switch*, and the README.
+
+Cases of release 3.0 (1,024-row derivative)
+-------------------------------------------
+
+The order for the derivative was read, with its plan, its locked limits,
+2.0's SRAM clock record, 2.1.1's stop latch record, the outline feed record,
+the RTL and the kit's views of the 1,024-row macros, for what fails in
+ordinary operation, at limits and mode changes, and against the budgets.
+Nothing was run for the reading. The fixes are in "L2 data-array tile,
+1,024-row derivative: plan". The column on the right names the test or run
+that answers each case. Where it says *open*, the run has not yet been made
+on the derivative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - R33
+     - A lead of the stop latch over its setup, D-to-Q and the path to both
+       gate pins would pull the allow pin's gating hold, which falls one for
+       one with the lead, to -0.20 ns at slow and -0.12 ns at fast, and the
+       timer takes no exception that ends at a gating check. Delaying the
+       gate alone breaks ``pll_enable``'s gating hold (-0.035 ns at fast
+       with 0.18 ns), and a lead of 1.24 ns puts a 0.8 ns pulse on
+       ``l2_clk`` at each switch to ``pll_clk``. The window formula used
+       setup and both pins.
+     - The whole ``pll_clk`` leg and the capture pulses take ``pll_clk``
+       after a designed delay (one kept ``sg13g2_buf_1``), with only the
+       stop detector and the latch on the port net. The lead is bounded by
+       the allow pin's gating hold at fast and by ``pll_enable``'s removal.
+       The window is D-to-Q plus the path to the allow pin plus the latch's
+       hold less the lead, and it is released as it is left, narrower than
+       2.1.1's at both corners.
+     - Open: the stop window analysis and the runt timing simulation on the
+       derivative's tile, its gating holds, removal and recovery of the leg
+       at slow and fast, the ``l2_clk`` phases and the leg's insertion.
+   * - R34
+     - With the SRAM clock pins 0.30 ns early, the skew measured as 1.x and
+       2.x did (SRAM pins counted) widens by 0.22 to 0.30 ns, to about 0.5
+       to 0.6 ns in a partition and 0.74 to 0.82 ns across the tile, while
+       the plan gave the SRAM pins a tolerance without a figure. The read
+       path is -0.128 ns at 8.696 ns with the pins balanced.
+     - The SRAM clock pins are a group of their own in the tree, with a
+       latency target of 0.30 ns early against their stage-C registers'
+       mean at slow, within +-0.08 ns. The skew targets count the
+       registers, and the skew with the SRAM pins counted is given beside.
+     - Open: the project's SRAM clock offset check and its case, the skew
+       checks of both levels, and the read path at slow.
+   * - R35
+     - 339 rows would give a die of 1,288.98 um and 2,590,850 um2, over the
+       outline goal of 2,576,000 um2. The floorplan script's 53% rule would
+       give 388 rows, and the floorplan check and the spare plan held 53%.
+     - 337 rows and a set die of 2,010.00 x 1,281.42 um. The derivative's
+       utilization target is 61% counting the macros, with 1.2's tolerance,
+       in every check that held 53%.
+     - Open: the partition's ``die_area_um2`` goal in sign-off and the
+       project's utilization check on the derivative.
+   * - lesser
+     - Without 2.1's join of the notch channel's stubs, 2.0 read 1.953%
+       with the outline feed. The tile's outline goal named the L where the
+       figure is the bounding square. The reset inputs' 8 ns bound failed
+       by 0.306 ns at ``u_bank3`` in 1.2, and banks 0 and 3 stand farther
+       now. How the designed delay meets the capture pulses was not read.
+     - The top's grid takes 2.1's join. The goal is the bounding square,
+       22,828,520 um2. The bound is split as 6.0 ns in the top and 2.0 ns in
+       the partition. The capture pulses take ``pll_clk`` after the same
+       delay as the leg.
+     - Open: the tile's IR drop with the outline feed, its
+       ``die_area_um2`` goal, flat timing of the reset inputs at each
+       partition, and the record of the stop latch's lead.

@@ -46,7 +46,8 @@ CI_STEPS := \
 	"rate mux restarts|$(MAKE) --no-print-directory rate_restart rate_restart_case allow_assertion_case" \
 	"rate mux of 1.2|$(MAKE) --no-print-directory eco2_rate_switch_stop eco2_rate_switch_stop_case eco2_rate_restart" \
 	"125 MHz grade constraints|$(MAKE) --no-print-directory g125_ci" \
-	"2.1.1 rate mux|$(MAKE) --no-print-directory g211_ci"
+	"2.1.1 rate mux|$(MAKE) --no-print-directory g211_ci" \
+	"3.0 derivative RTL|$(MAKE) --no-print-directory d30_ci"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
@@ -112,7 +113,7 @@ signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff signoff_1_0_1 signoff_1_1 signoff_1_2 signoff_2_0 signoff_2_1
+.PHONY: signoff signoff_1_0_1 signoff_1_1 signoff_1_2 signoff_2_0 signoff_2_1 signoff_2_1_1
 signoff_1_0_1: SHELL := /bin/bash
 signoff_1_0_1:
 	@$(call signoff_steps,$(SIGNOFF_STEPS),$(LISTED_MISSES))
@@ -138,8 +139,11 @@ signoff_2_1:
 	@$(call g21_make,SIGNOFF_OUT=build/signoff_steps_2_1 g21_signoff_steps)
 
 # Release 2.1.1, the first metal-only change of the grade (grade211/release.mk)
-signoff:
+signoff_2_1_1:
 	@$(call g211_make,g211_signoff_steps)
+
+# The current release, until 3.0 is released: 2.1.1
+signoff: signoff_2_1_1
 
 # Release 1.1: the released layouts of 1.0.1 are built, sign-off's extraction of each is taken,
 # and the ECO of each level runs on them. The partition's ECO is signed off whole before the
