@@ -7,8 +7,7 @@
 D30 := build/d30
 D30_PATCHES = $(sort $(wildcard grade211/*.patch)) $(sort $(wildcard deriv30/*.patch))
 D30_VARIABLES = G125=$(D30) G125_RELEASE=3.0 G125_BANK_LEVEL=l2_bank_1024 G125_TILE_LEVEL=l2_data_tile_1024 \
-	G125_EXTRA=grade21 G125_MORE_PATCHES="$(D30_PATCHES)" \
-	G125_TREE="Makefile flow scripts tools tests eco grade125 grade21 grade211 deriv30"
+	G125_EXTRA=grade21 G125_MORE_PATCHES="$(D30_PATCHES)"
 d30_make = $(MAKE) --no-print-directory $(D30_VARIABLES) $(1)
 
 D30_SRC := $(D30)/src
