@@ -9,6 +9,8 @@ EQUIV_JOB := tools/equiv_job.yaml.in
 # It also refuses inputs in its own folder, so they go one folder below.
 EQUIV_ROOT := $(or $(realpath build),$(realpath .)/build)/equiv
 EQUIV_DIR = $(EQUIV_ROOT)/$(DESIGN)/$(EQUIV_STAGE)
+# The module compared, where a build names it apart from its flow key
+EQUIV_TOP = $(or $(MODULE),$(DESIGN))
 
 # saved stages
 EQUIV_DB_place = $(PLACED)
@@ -60,7 +62,7 @@ equiv_list = [$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(fore
 equiv_map = {$(subst :,: ,$(subst $(EQUIV_SPACE),$(EQUIV_COMMA)$(EQUIV_SPACE),$(strip $(subst =,:,$(1)))))}
 
 # job file of one check: $(call equiv_job,CHECK)
-equiv_job = sed -e 's|@TOP@|$(DESIGN)|g' -e 's|@CHECK@|$(1)|g' \
+equiv_job = sed -e 's|@TOP@|$(EQUIV_TOP)|g' -e 's|@CHECK@|$(1)|g' \
 	-e "s|@LIBERTY@|$(call equiv_list,$(EQUIV_LIBS_$(DESIGN)))|" \
 	-e "s|@CLOCKS@|$(call equiv_list,$(EQUIV_CLOCKS_$(DESIGN)))|" \
 	-e "s|@CONSTANTS@|$(call equiv_map,$(EQUIV_HOLD_SCAN) $(EQUIV_HOLD_$(1)))|" \
@@ -73,21 +75,21 @@ equiv: $(EQUIV_PREREQUISITES)
 	@echo "equivalence of $(DESIGN) at $(EQUIV_STAGE) with the RTL"
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/ref $(EQUIV_DIR)/net $(EQUIV_DIR)/layout
 
-	@$(SYNTHESIS_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS_$(DESIGN))) \
+	@$(SYNTHESIS_TOOL) ref --top $(EQUIV_TOP) $(addprefix --lib ,$(EQUIV_LIBS_$(DESIGN))) \
 	$(addprefix --blackbox ,$(EQUIV_BOXES_$(DESIGN))) $(addprefix --remove-port ,$(EQUIV_REMOVED)) \
-	--findings $(EQUIV_DIR)/ref/findings.txt --threads $(THREADS) -o $(EQUIV_DIR)/ref/$(DESIGN).v \
+	--findings $(EQUIV_DIR)/ref/findings.txt --threads $(THREADS) -o $(EQUIV_DIR)/ref/$(EQUIV_TOP).v \
 	$(EQUIV_RTL_$(DESIGN)) > $(EQUIV_DIR)/ref/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/ref/ref.log; exit 1; }
-	@test -s $(EQUIV_DIR)/ref/$(DESIGN).v && test -f $(EQUIV_DIR)/ref/$(DESIGN).v.boxes
+	@test -s $(EQUIV_DIR)/ref/$(EQUIV_TOP).v && test -f $(EQUIV_DIR)/ref/$(EQUIV_TOP).v.boxes
 
-	@$(if $(EQUIV_SCAN),PREVIOUS=$(EQUIV_DB_$(EQUIV_STAGE)) LAYOUT_NETLIST=$(EQUIV_DIR)/layout/$(DESIGN).v \
-	COMPARED_NETLIST=$(EQUIV_DIR)/net/$(DESIGN).v REMOVED_PORTS="$(EQUIV_REMOVED)" \
-	$(call layout,flow/lib/write_netlist.tcl,$(EQUIV_DIR)/layout/write_netlist.log),cp $(NETLIST) $(EQUIV_DIR)/net/$(DESIGN).v)
-	@test -s $(EQUIV_DIR)/net/$(DESIGN).v
+	@$(if $(EQUIV_SCAN),PREVIOUS=$(EQUIV_DB_$(EQUIV_STAGE)) LAYOUT_NETLIST=$(EQUIV_DIR)/layout/$(EQUIV_TOP).v \
+	COMPARED_NETLIST=$(EQUIV_DIR)/net/$(EQUIV_TOP).v REMOVED_PORTS="$(EQUIV_REMOVED)" \
+	$(call layout,flow/lib/write_netlist.tcl,$(EQUIV_DIR)/layout/write_netlist.log),cp $(NETLIST) $(EQUIV_DIR)/net/$(EQUIV_TOP).v)
+	@test -s $(EQUIV_DIR)/net/$(EQUIV_TOP).v
 
 # A case's change to the netlist must take, or the case would prove the netlist unchanged.
-	@$(if $(EQUIV_MUTATION),sed -f $(EQUIV_MUTATION) $(EQUIV_DIR)/net/$(DESIGN).v > $(EQUIV_DIR)/net/changed.v \
-	&& ! cmp -s $(EQUIV_DIR)/net/$(DESIGN).v $(EQUIV_DIR)/net/changed.v \
-	&& mv $(EQUIV_DIR)/net/changed.v $(EQUIV_DIR)/net/$(DESIGN).v \
+	@$(if $(EQUIV_MUTATION),sed -f $(EQUIV_MUTATION) $(EQUIV_DIR)/net/$(EQUIV_TOP).v > $(EQUIV_DIR)/net/changed.v \
+	&& ! cmp -s $(EQUIV_DIR)/net/$(EQUIV_TOP).v $(EQUIV_DIR)/net/changed.v \
+	&& mv $(EQUIV_DIR)/net/changed.v $(EQUIV_DIR)/net/$(EQUIV_TOP).v \
 	|| { echo "$(EQUIV_MUTATION) changed nothing"; exit 1; },true)
 
 	@cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/stages
