@@ -18,3 +18,4 @@ d30_source:
 	@$(call d30_make,g125_source)
 
 include deriv30/tests.mk
+include deriv30/layout.mk

@@ -281,9 +281,13 @@ repair held the top's share over its 2 mm to 6 ns. In the derivative
 0.15 to 0.2 ns of repeated wire at the top, and the taller partition's reset tree
 spans 1.28 mm instead of 0.99 mm. The bound is split as 6.0 ns for the top,
 from the port to the partition pin, and 2.0 ns for the partition, from its
-pin to the last register. The partition's constraints give its ``rst_n`` the
-2.0 ns, the top's repair holds its share, and flat timing checks the whole
-8.0 ns path at each of the four partitions.
+pin through its reset tree to the last register, recovery included. The
+partition's constraints give its ``rst_n`` an outside delay of the period
+less the setup uncertainty and 2.0 ns, so its own tree is built to the
+share. The first layouts read 2.07 to 2.86 ns for the top's share after its
+tree (bank 3 the longest) and 1.36 ns for the partition's, recovery included,
+so both shares keep over 0.6 ns. Flat timing checks the whole 8.0 ns path
+and both shares at each of the four partitions.
 
 Power and IR drop
 -----------------

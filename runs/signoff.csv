@@ -14,6 +14,21 @@ l2_bank,setup_slack_ns,0.527832
 l2_bank,synth_cells,10804
 l2_bank,timed_endpoints,21432
 l2_bank,wire_length_um,1.84631e+06
+l2_bank_1024,bench_l2_clk_min_phase_ns,4.348
+l2_bank_1024,bench_read_latency_cycles,4
+l2_bank_1024,bench_tile_gbps,14.719
+l2_bank_1024,cell_area_um2,358511
+l2_bank_1024,core_area_um2,2.54792e+06
+l2_bank_1024,die_area_um2,2.57565e+06
+l2_bank_1024,excepted_endpoints,0
+l2_bank_1024,exceptions,5
+l2_bank_1024,hold_slack_ns,0.141519
+l2_bank_1024,period_ns,8.696
+l2_bank_1024,power_mw,33.8775
+l2_bank_1024,setup_slack_ns,0.273864
+l2_bank_1024,synth_cells,10794
+l2_bank_1024,timed_endpoints,21624
+l2_bank_1024,wire_length_um,1.86103e+06
 l2_bank_125,bench_l2_clk_min_phase_ns,4
 l2_bank_125,bench_read_latency_cycles,4
 l2_bank_125,bench_tile_gbps,16

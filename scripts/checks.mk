@@ -47,7 +47,8 @@ CI_STEPS := \
 	"rate mux of 1.2|$(MAKE) --no-print-directory eco2_rate_switch_stop eco2_rate_switch_stop_case eco2_rate_restart" \
 	"125 MHz grade constraints|$(MAKE) --no-print-directory g125_ci" \
 	"2.1.1 rate mux|$(MAKE) --no-print-directory g211_ci" \
-	"3.0 derivative RTL|$(MAKE) --no-print-directory d30_ci"
+	"3.0 derivative RTL|$(MAKE) --no-print-directory d30_ci" \
+	"3.0 partition placement|$(MAKE) --no-print-directory d30_partition_ci"
 
 .PHONY: ci
 ci: SHELL := /bin/bash
