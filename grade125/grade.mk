@@ -39,7 +39,7 @@ $(G125)/source/inputs.md5: $(ECO2)/source/patched FORCE
 
 g125_source: $(G125)/source/patched
 $(G125)/source/patched: $(G125)/source/inputs.md5
-	@echo "sources of the 125 MHz grade in $(G125_SRC)"
+	@echo "sources of release $(G125_RELEASE) in $(G125_SRC)"
 	@rm -rf $(G125_STAGING) $@ $(@D)/patch.log
 	@mkdir -p $(G125_STAGING) $(G125_WORK)
 	@cp -r $(G125_TREE) $(G125_STAGING)/
@@ -56,7 +56,7 @@ $(G125)/source/patched: $(G125)/source/inputs.md5
 	@mkdir -p $(G125_SRC) && rsync -rl --checksum --delete $(G125_STAGING)/ $(G125_SRC)/
 	@rm -rf $(G125_STAGING)
 	@cp $< $@
-	@echo "$(words $(G125_PATCHES)) patches of the grade applied: $(notdir $(G125_PATCHES))"
+	@echo "$(words $(G125_PATCHES)) patches applied: $(notdir $(G125_PATCHES))"
 
 # Both levels from synthesis to GDS, the partition's views first, since the top reads them.
 g125_layouts: g125_source
