@@ -19,3 +19,4 @@ d30_source:
 
 include deriv30/tests.mk
 include deriv30/layout.mk
+include deriv30/tile.mk
