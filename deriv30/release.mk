@@ -20,3 +20,32 @@ d30_source:
 include deriv30/tests.mk
 include deriv30/layout.mk
 include deriv30/tile.mk
+
+# The base of later metal-only changes: a digest of 3.0's final databases and GDS at both levels,
+# which the release run records.
+.PHONY: d30_digest
+D30_DIGEST_FILES = $(foreach kind,odb gds,$(D30_WORK)/l2_bank/final/l2_bank_1024.$(kind) \
+	$(D30_WORK)/l2_data_tile/final/l2_data_tile_1024.$(kind))
+d30_digest:
+	@mkdir -p $(D30)/checks_release
+	@sha256sum $(D30_DIGEST_FILES) | sed 's#  $(D30_WORK)/#  #' > $(D30)/checks_release/digest.sha256
+	@cat $(D30)/checks_release/digest.sha256
+
+# Release 3.0: both levels from synthesis, the partition signed off whole, then the tile, and the
+# project's checks on the derivative's layouts and RTL
+D30_MAKE_STEP := $(MAKE) --no-print-directory
+D30_SIGNOFF_STEPS = \
+	"partition layout|$(D30_MAKE_STEP) d30_partition" \
+	"partition sign-off|signoff run signoff/l2_bank_1024.toml -j 8 $(SIGNOFF_ARGS)" \
+	"partition checks|$(D30_MAKE_STEP) d30_partition_checks" \
+	"tile layout|$(D30_MAKE_STEP) d30_tile_gds" \
+	"tile sign-off|signoff run signoff/l2_data_tile_1024.toml -j 8 $(SIGNOFF_ARGS)" \
+	"tile checks|$(D30_MAKE_STEP) d30_tile_checks d30_tile_check_cases d30_tile_reset_split_case d30_tile_ir_sources" \
+	"stop latch window|$(D30_MAKE_STEP) d30_tile_stop_latch_check d30_tile_stop_latch_check_case D30_TOP_STAGE=final" \
+	"RTL tests|$(D30_MAKE_STEP) d30_tests" \
+	"3.0 digest|$(D30_MAKE_STEP) d30_digest"
+
+.PHONY: d30_signoff_steps
+d30_signoff_steps: SHELL := /bin/bash
+d30_signoff_steps:
+	@$(call signoff_steps,$(D30_SIGNOFF_STEPS),)

@@ -257,18 +257,24 @@ move it off ``pll_enable``'s fall and break the enable pin's gating hold
 the mode select in ``full`` carry it alike, and the delay adds no skew
 between a launch through one and a capture through the other.
 
-The buffer adds about 0.10 ns at slow and 0.04 ns at fast, which would leave
-a window of about 0.12 ns at slow and 0.05 ns at fast, and a gating hold of
-about +0.14 ns and +0.03 ns, with the removal of ``pll_enable``'s clear
-(+0.650 / +0.257 ns in 2.1.1) lower by the same. These are estimates from
-2.1.1's figures: the lead of a new layout is the latch's clock arrival less
-the gate's, both from the port, and the tile's record gives it. The window
-that is left is released, at slow and fast, and must be narrower than 2.1.1's
-(0.215 and 0.087 ns) with every gating hold, removal and recovery of the leg
-positive at both corners. The record also gives the leg's insertion, the
-``l2_clk`` phases at the pin and the input duty that the tile needs, at slow
-and fast beside 2.1.1's. The timing simulation with the layout's delays
-finds the derivative's runts inside its window, and fails on 2.1.1's layout.
+The buffer alone adds about 0.10 ns at slow and 0.04 ns at fast. In the
+layout the lead is larger, because the latch sits on the port net while the
+gate is reached through the buffer and the leg's own tree behind it. The
+tree builder keeps the port net free of tree cells, so its only loads are
+the latch, the delay cell and one buffer for the detector's clears and the
+rate mux group's spares, and the latch's path to the allow pin is kept out of
+hold repair, which would pad it and widen the window. Each added picosecond
+of lead takes one from the allow pin's gating hold at fast, which must stay
+positive. The lead of a layout is the gate's clock arrival less the latch's,
+both from the port, and the tile's record gives it with the window, the
+gating holds and the removal of ``pll_enable``'s clear (+0.650 / +0.257 ns in
+2.1.1). The window that is left is released, at slow and fast, and must be
+narrower than 2.1.1's (0.215 and 0.087 ns) with every gating hold, removal
+and recovery of the leg positive at both corners. The record also gives the
+leg's insertion, the ``l2_clk`` phases at the pin and the input duty that the
+tile needs, at slow and fast beside 2.1.1's. The timing simulation with the
+layout's delays finds the derivative's runts inside its window, and fails on
+2.1.1's layout.
 
 Resets
 ------
