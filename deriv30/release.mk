@@ -20,6 +20,7 @@ d30_source:
 include deriv30/tests.mk
 include deriv30/layout.mk
 include deriv30/tile.mk
+include deriv30/runt_sim.mk
 
 # The base of later metal-only changes: a digest of 3.0's final databases and GDS at both levels,
 # which the release run records.
@@ -42,6 +43,7 @@ D30_SIGNOFF_STEPS = \
 	"tile sign-off|signoff run signoff/l2_data_tile_1024.toml -j 8 $(SIGNOFF_ARGS)" \
 	"tile checks|$(D30_MAKE_STEP) d30_tile_checks d30_tile_check_cases d30_tile_reset_split_case d30_tile_ir_sources" \
 	"stop latch window|$(D30_MAKE_STEP) d30_tile_stop_latch_check d30_tile_stop_latch_check_case D30_TOP_STAGE=final" \
+	"runt timing simulation|$(D30_MAKE_STEP) d30_runt_sim g211_layouts d30_runt_sim_case" \
 	"RTL tests|$(D30_MAKE_STEP) d30_tests" \
 	"3.0 digest|$(D30_MAKE_STEP) d30_digest"
 

@@ -90,6 +90,22 @@ l2_data_tile,setup_slack_ns,0.312545
 l2_data_tile,synth_cells,4608
 l2_data_tile,timed_endpoints,15356
 l2_data_tile,wire_length_um,1.22753e+06
+l2_data_tile_1024,bench_l2_clk_min_phase_ns,4.348
+l2_data_tile_1024,bench_read_latency_cycles,4
+l2_data_tile_1024,bench_tile_gbps,14.719
+l2_data_tile_1024,cell_area_um2,146959
+l2_data_tile_1024,core_area_um2,2.26243e+07
+l2_data_tile_1024,die_area_um2,2.28285e+07
+l2_data_tile_1024,excepted_endpoints,5416
+l2_data_tile_1024,exceptions,40
+l2_data_tile_1024,hold_slack_ns,0.02551
+l2_data_tile_1024,max_delays_ns,8
+l2_data_tile_1024,period_ns,8.696
+l2_data_tile_1024,power_mw,142.557
+l2_data_tile_1024,setup_slack_ns,1.49072
+l2_data_tile_1024,synth_cells,4623
+l2_data_tile_1024,timed_endpoints,15376
+l2_data_tile_1024,wire_length_um,1.33284e+06
 l2_data_tile_125,bench_l2_clk_min_phase_ns,4
 l2_data_tile_125,bench_read_latency_cycles,4
 l2_data_tile_125,bench_tile_gbps,16

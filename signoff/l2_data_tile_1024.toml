@@ -66,7 +66,7 @@ reason = "the rate mux stop detector: each level of pll_clk clears the ref_clk s
 scheme = "other"
 from = ["u_rate_mux.low_seen[3]"]
 to = ["u_rate_mux.u_low_stop_latch.u_cell"]
-reason = "the low stop's term into the stop latch u_rate_mux.u_low_stop_latch, open while pll_clk is low: the term rises only after pll_clk has stood low for 4 ref_clk edges, and a term that rises while pll_clk is high is held out until the next fall, when the restart has cleared it. The leg gate's clock lags the latch's by the pll_clk leg's designed delay and tree, 0.358 ns at slow and 0.141 ns at fast on the 3.0 layout at 8.696 ns, so only a restart from +0.564 to +0.670 ns after the 4th ref_clk edge at slow (+0.236 to +0.284 ns at fast) can still put a runt on l2_clk: a listed weakness, analysed in the plan under Stop latch and its lead"
+reason = "the low stop's term into the stop latch u_rate_mux.u_low_stop_latch, open while pll_clk is low: the term rises only after pll_clk has stood low for 4 ref_clk edges, and a term that rises while pll_clk is high is held out until the next fall, when the restart has cleared it. The leg gate's clock lags the latch's by the pll_clk leg's designed delay and tree, 0.363 ns at slow and 0.143 ns at fast on the 3.0 layout at 8.696 ns, so only a restart from +0.565 to +0.670 ns after the 4th ref_clk edge at slow (+0.236 to +0.283 ns at fast) can still put a runt on l2_clk: a listed weakness, analysed in the plan under Stop latch and its lead"
 
 [[crossing]]
 scheme = "other"
