@@ -21,6 +21,7 @@ include deriv30/tests.mk
 include deriv30/layout.mk
 include deriv30/tile.mk
 include deriv30/runt_sim.mk
+include deriv30/handoff.mk
 
 # The base of later metal-only changes: a digest of 3.0's final databases and GDS at both levels,
 # which the release run records.
@@ -45,6 +46,7 @@ D30_SIGNOFF_STEPS = \
 	"stop latch window|$(D30_MAKE_STEP) d30_tile_stop_latch_check d30_tile_stop_latch_check_case D30_TOP_STAGE=final" \
 	"runt timing simulation|$(D30_MAKE_STEP) d30_runt_sim g211_layouts d30_runt_sim_case" \
 	"RTL tests|$(D30_MAKE_STEP) d30_tests" \
+	"hand-off views|$(D30_MAKE_STEP) d30_handoff d30_handoff_check d30_handoff_check_case" \
 	"3.0 digest|$(D30_MAKE_STEP) d30_digest"
 
 .PHONY: d30_signoff_steps

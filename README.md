@@ -2,23 +2,26 @@
 
 The L2 data-array tile of a radiation-tolerant quad-core space processor, in
 IHP SG13G2 at 115 MHz (slow corner, 1.08 V, 125 C), with a 125 MHz grade of
-the same design. It stores four banks of 512 rows of 256 data bits with
-SEC-DED, tests its 20 SRAMs at speed with a programmable March BIST, and
-carries full scan behind an 8-channel XOR codec. One hardened bank partition,
+the same design and a derivative with banks of twice the depth (release
+3.0). It stores four banks of 512 rows of 256 data bits with SEC-DED (1,024
+rows in the derivative), tests its 20 SRAMs at speed with a programmable
+March BIST, and carries full scan behind an 8-channel XOR codec. One hardened bank partition,
 `l2_bank`, is placed four times under the top level `l2_data_tile`, whose
 L-shaped outline leaves the northeast quarter to the L2 controller.
 
-![Tile layout](doc/l2_data_tile.png)
+<img src="doc/l2_data_tile_1024.png" alt="Tile layout of the 1,024-row derivative" width="400">
 
-The routed tile above and the 125 MHz grade's release 2.1 below (`make
-DESIGN=l2_data_tile picture`, partitions in [doc/l2_bank.png](doc/l2_bank.png)
-and [doc/l2_bank_125_spare.png](doc/l2_bank_125_spare.png)). Release 2.1.1
-changes 2.1's top in metal alone, by the rate mux
-([doc/l2_data_tile_125_metal_region.png](doc/l2_data_tile_125_metal_region.png)).
-Two partitions stand in the northwest quarter and two, turned, in the
-southeast. The top logic sits in the southwest by the west and south pins.
-
-![Tile layout of release 2.1](doc/l2_data_tile_125_spare.png)
+The routed tile of the 1,024-row derivative (release 3.0) above, drawn by
+`make picture` in its build tree. Two partitions stand in the northwest
+quarter and two, turned, in the southeast, and the top logic sits in the
+southwest by the west and south pins. The other layouts are linked here: the
+115 MHz tile and partition of 1.2 ([doc/l2_data_tile.png](doc/l2_data_tile.png),
+[doc/l2_bank.png](doc/l2_bank.png)), the 125 MHz grade's release 2.1
+([doc/l2_data_tile_125_spare.png](doc/l2_data_tile_125_spare.png),
+[doc/l2_bank_125_spare.png](doc/l2_bank_125_spare.png)), the rate mux region
+that release 2.1.1 changes in metal alone
+([doc/l2_data_tile_125_metal_region.png](doc/l2_data_tile_125_metal_region.png)),
+and the derivative's partition ([doc/l2_bank_1024.png](doc/l2_bank_1024.png)).
 
 The specification is in [doc/plan.rst](doc/plan.rst) (floorplan, clocking,
 resets, derived sizes) and [doc/interface.rst](doc/interface.rst) (ports,
@@ -44,34 +47,48 @@ in 2.1.1's release run with the same figures. The tile's sign-off figures come
 from the whole run of `l2_data_tile_125_metal` in 2.1.1's release run, the
 others from the project's checks in the last column, in the same run.
 
-| target | specification | 1.2 at 115 MHz | 125 MHz grade (release 2.1.1) | source |
-|---|---|---|---|---|
-| throughput, all four banks | 14.7 GB/s (125 MHz: 15.99 GB/s) | 14.72 GB/s | 16.0 GB/s | testbench `+test=workload` |
-| read latency | at most 7 cycles | 4 cycles | 4 cycles | testbench, every run |
-| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.000 ns in the bench; 3.977 ns at the pin from the layout (3.724 ns cross-derated, listed) | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
-| core-clock phase with `pll_clk` stopped at every edge of a switch | at least 3.9 ns | 4.348 ns, 0 of 2,760 restarts fail | 4.000 ns, 0 of 2,940 restarts fail | `make eco2_rate_switch_stop` (2.1.1: step *pll_clk stopped in a switch* of `make signoff`) |
-| restart edge that gives a runt on `l2_clk` (`pll_clk` stopped low 60 to 80 ns, leg on) | none (3.9 ns from any state) | -0.27 to +0.49 ns | +0.699 to +0.914 ns at slow, +0.288 to +0.375 ns at fast (2.1: -0.234 to +0.770 ns), listed | step *rate mux window*, `make g211_runt_sim` |
-| requests or ring writes lost or repeated in rate switches | none | none | none | testbench `+test=rate_switch` |
-| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.497 / +5.86 / +13.26 ns | +0.112 / +6.03 / +13.43 ns | partition sign-off |
-| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.133 ns | partition sign-off |
-| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.310 / +3.09 / +3.54 ns | +0.726 / +2.43 / +2.47 ns | tile sign-off |
-| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.057 ns (full, fast: the stop latch's gating check) | tile sign-off |
-| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.136 ns | +0.057 (allow pin, from the stop latch) / +0.127 ns | tile sign-off |
-| tile setup, full / safe / shift, slow, flat | at least 0 | +0.214 / +2.292 / +3.492 ns | +0.112 / +1.281 / +1.416 ns | `make flat_timing` |
-| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.231 / +0.057 ns | `make flat_timing` |
-| partition utilization | 53% | 53.1% | 52.8% (52.85%) | partition sign-off, `make partition_utilization` |
-| channels between partitions | at most 30 um | 20 um | 20 um | `make channel_width` |
-| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.816 / 3.662 ns | 3.917 / 3.818 ns | `make clock_skew` |
-| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.525 ns (1.500 ns) | 1.463 ns (1.440 ns) | `make clock_skew` (`make check_clock`) |
-| skew across the tile, slow with OCV | at most 0.7 ns | 0.495 ns | 0.519 ns | `make clock_skew` |
-| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.304 ns (0.242 ns) | 0.288 ns (0.242 ns) | `make clock_skew` (`make check_clock`) |
-| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.046 ns | `make clock_skew` |
-| static IR drop, partition share | at most 1.5% | 0.045% | 0.068% (limit 1.0%) | partition sign-off |
-| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 0.63% (7.6 mV, limit 2.0%), fed at the outline | tile sign-off |
-| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | sign-off goals |
-| cells, partition (four placed) | about 16,000 each | 10,903 synthesized, 18,138 placed | 10,752 synthesized, 18,203 placed with 48 spares | partition sign-off |
-| cells, top's own | about 14,000 | 4,600 synthesized, 9,381 placed | 4,629 synthesized (reference of the 2.1.1 sources), 9,313 placed with 50 spares, 2 of them in use | tile sign-off |
-| DRC and LVS, partition and tile | clean | clean | clean | sign-off |
+Release 3.0, the 1,024-row derivative (128 KiB at 115 MHz, modules
+`l2_bank_1024` and `l2_data_tile_1024`), is laid out at both levels and not
+yet released ([plan](doc/plan_1024.rst), [interface](doc/interface_1024.rst)).
+Its column gives the sign-off runs of `l2_bank_1024` and `l2_data_tile_1024`,
+both SIGNOFF PASS, on the layouts that commit `a9b4f6e` builds, and the
+derivative's own checks (`make d30_partition_checks`, `make d30_tile_checks`,
+`make d30_runt_sim`, `make d30_tests`) on the same layouts and RTL. Its
+records are [the start](runs/release-3.0-start.rst),
+[the SRAM clock offset](runs/l2_bank_1024-sram-offset.rst),
+[the tile floorplan and bank ports](runs/l2_data_tile_1024-floorplan.rst) and
+[the stop latch](runs/l2_data_tile_1024-stop-latch.rst). The derivative's
+layout is in [doc/l2_data_tile_1024.png](doc/l2_data_tile_1024.png) and
+[doc/l2_bank_1024.png](doc/l2_bank_1024.png).
+
+| target | specification | 1.2 at 115 MHz | 125 MHz grade (release 2.1.1) | 3.0, 1,024 rows (not released) | source |
+|---|---|---|---|---|---|
+| throughput, all four banks | 14.7 GB/s (125 MHz: 15.99 GB/s) | 14.72 GB/s | 16.0 GB/s | 14.72 GB/s | testbench `+test=workload` |
+| read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
+| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.000 ns in the bench; 3.977 ns at the pin from the layout (3.724 ns cross-derated, listed) | 4.348 ns in the bench; at the pin open | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
+| core-clock phase with `pll_clk` stopped at every edge of a switch | at least 3.9 ns | 4.348 ns, 0 of 2,760 restarts fail | 4.000 ns, 0 of 2,940 restarts fail | 4.348 ns, 0 of 2,760 restarts fail (RTL) | `make eco2_rate_switch_stop` (2.1.1: step *pll_clk stopped in a switch* of `make signoff`) |
+| restart edge that gives a runt on `l2_clk` (`pll_clk` stopped low 60 to 80 ns, leg on) | none (3.9 ns from any state) | -0.27 to +0.49 ns | +0.699 to +0.914 ns at slow, +0.288 to +0.375 ns at fast (2.1: -0.234 to +0.770 ns), listed | +0.565 to +0.670 ns at slow, +0.236 to +0.283 ns at fast (0.105 / 0.047 ns wide), listed | step *rate mux window*, `make g211_runt_sim` |
+| requests or ring writes lost or repeated in rate switches | none | none | none | none | testbench `+test=rate_switch` |
+| partition setup, full / safe / shift, slow with OCV | at least 0 | +0.497 / +5.86 / +13.26 ns | +0.112 / +6.03 / +13.43 ns | +0.274 / +0.650 / +0.451 ns | partition sign-off |
+| partition hold, worst corner (fast) | at least 0 | +0.065 ns | +0.133 ns | +0.142 ns | partition sign-off |
+| tile setup, full / safe / shift at slow (partitions by their views) | at least 0 | +0.310 / +3.09 / +3.54 ns | +0.726 / +2.43 / +2.47 ns | +1.49 / +2.79 / +2.00 ns | tile sign-off |
+| tile hold, worst mode and corner (partitions by their views) | at least 0 | +0.077 ns (shift, fast) | +0.057 ns (full, fast: the stop latch's gating check) | +0.026 ns (full, fast: the stop latch's gating check) | tile sign-off |
+| rate mux gating hold, full / safe at fast | at least 0 | +0.143 / +0.136 ns | +0.057 (allow pin, from the stop latch) / +0.127 ns | +0.026 (allow pin) / +0.136 ns | tile sign-off |
+| tile setup, full / safe / shift, slow, flat | at least 0 | +0.214 / +2.292 / +3.492 ns | +0.112 / +1.281 / +1.416 ns | +0.274 / +1.468 / +1.994 ns | `make flat_timing` |
+| tile hold, flat, slow / fast | at least 0 | +0.270 / +0.065 ns | +0.231 / +0.057 ns | +0.129 / +0.026 ns | `make flat_timing` |
+| partition utilization | 53% | 53.1% | 52.8% (52.85%) | 61.0% (target 61%) | partition sign-off, `make partition_utilization` |
+| channels between partitions | at most 30 um | 20 um | 20 um | 20 um | `make channel_width` |
+| insertion delay across the tile, pll_clk / ref_clk leg | at most 5.1 ns | 3.816 / 3.662 ns | 3.917 / 3.818 ns | 4.479 / 4.153 ns | `make clock_skew` |
+| insertion delay within a partition, in the tile (partition alone) | at most 2.7 ns | 1.525 ns (1.500 ns) | 1.463 ns (1.440 ns) | 1.721 ns (1.704 ns) | `make clock_skew` (`make check_clock`) |
+| skew across the tile, slow with OCV | at most 0.7 ns | 0.495 ns | 0.519 ns | 0.520 ns (0.793 ns with the SRAM clock pins) | `make clock_skew` |
+| skew within a partition, in the tile (partition alone), slow with OCV | at most 0.5 ns (goal 0.35) | 0.304 ns (0.242 ns) | 0.288 ns (0.242 ns) | 0.291 ns (0.229 ns); 0.580 (0.478) ns with the SRAM clock pins | `make clock_skew` (`make check_clock`) |
+| partition clock pins against each other and l2_clk | within 0.1 ns | 0.047 ns | 0.046 ns | 0.086 ns | `make clock_skew` |
+| static IR drop, partition share | at most 1.5% | 0.045% | 0.068% (limit 1.0%) | 0.057% | partition sign-off |
+| static IR drop, tile share | at most 1.5% | 1.34% (16.0 mV) | 0.63% (7.6 mV, limit 2.0%), fed at the outline | 0.98% (11.7 mV), fed at the outline | tile sign-off |
+| outline, partition / tile bounding square | at most 1,991,000 / 18,440,000 um2 | 1,990,624 / 18,439,123 um2 | 1,990,624 / 18,439,123 um2 | 2,575,654 / 22,828,520 um2 (goals 2,576,000 / 22,829,000) | sign-off goals |
+| cells, partition (four placed) | about 16,000 each | 10,903 synthesized, 18,138 placed | 10,752 synthesized, 18,203 placed with 48 spares | 10,794 synthesized, 17,874 placed with 48 spares | partition sign-off |
+| cells, top's own | about 14,000 | 4,600 synthesized, 9,381 placed | 4,629 synthesized (reference of the 2.1.1 sources), 9,313 placed with 50 spares, 2 of them in use | 4,623 synthesized, 9,340 placed with 50 spares | tile sign-off |
+| DRC and LVS, partition and tile | clean | clean | clean | clean | sign-off |
 
 ## Building and sign-off
 
@@ -84,10 +101,12 @@ does not contain. Every call of a tool goes through `tools/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 and 2.1.1 sources, and the 125 MHz grade's partition placement with both levels' early checks |
+| `make ci` | the test command: RTL testbench with mutants, partition flow through placement with its checks, both levels' constraints, equivalence, four-state reset check, the rate mux's restarts and stops inside a switch on the 1.2 and 2.1.1 sources, the 125 MHz grade's partition placement with both levels' early checks, and release 3.0's bench in short runs, its rate mux restarts and its partition through placement with its early checks |
 | `make DESIGN=l2_bank all` | the partition from synthesis to GDS, picture and hand-off views |
 | `make DESIGN=l2_data_tile all` | the tile, on the partition's views |
-| `make signoff` | release 2.1.1: 2.1's layouts, checked against the digest of 2.1's release, sign-off of `l2_bank_125_spare`, the metal-only change of the top and sign-off of `l2_data_tile_125_metal`, and the project's own checks on the 2.1.1 layouts, the stop latch's window and the runt timing simulation included |
+| `make d30_partition`, `make d30_tile_gds` | release 3.0's partition from synthesis to its views, then its top to GDS, in `build/d30` |
+| `make d30_signoff_steps` | release 3.0's steps: both levels, their sign-off, and the derivative's checks and tests |
+| `make signoff` | release 2.1.1 (also `make signoff_2_1_1`): 2.1's layouts, checked against the digest of 2.1's release, sign-off of `l2_bank_125_spare`, the metal-only change of the top and sign-off of `l2_data_tile_125_metal`, and the project's own checks on the 2.1.1 layouts, the stop latch's window and the runt timing simulation included |
 | `make signoff_2_1` | release 2.1, as `make signoff` ran it at 2.1 |
 | `make g21_checks` | the project's own checks of the grade on the built 2.1 layouts (`make g125_checks` on 2.0's) |
 | `make signoff_2_0` | release 2.0, as `make signoff` ran it at 2.0 |
@@ -100,6 +119,33 @@ rerun when the content of their inputs changes. `build/` holds every result
 and is never committed.
 
 ## Open
+
+Release 3.0 (the 1,024-row derivative), on the way to its release:
+
+- Closed: the specification, the patch set with both benches passing on the
+  derivative's RTL at 8.696 ns, both levels laid out from synthesis and
+  signed off (SIGNOFF PASS), the SRAM clock offset (-0.359 to -0.282 ns
+  against -0.30 +- 0.08 ns at slow), the reset bound's split (top at most
+  3.58 ns of its 6.0, partition at most 1.73 ns of its 2.0), the stop
+  window narrowed to 0.105 / 0.047 ns and its timing simulation.
+- Open: the release run (`make d30_signoff_steps` on a clean checkout, then
+  `make signoff_2_1_1` in the same checkout), with the spare reach check, scan
+  flush and capture on the derivative's netlists, the top's equivalence, the
+  `l2_clk` phases at the pin and the input duty, and the hand-off set of 3.0
+  with its read-back, whose targets are not yet steps of the release; the
+  integration notes of 3.0; the closure record; `make signoff` still builds
+  2.1.1.
+- Thin: the tile's hold is +0.026 ns, the stop latch's gating check at the
+  allow pin at fast, which falls as the lead grows; `pll_enable`'s removal at
+  fast is +0.234 ns (2.1.1: +0.257 ns).
+- The view arc check of 1.x and 2.x compares value lists without their
+  breakpoints and keys arcs without their conditions, so about a third of the
+  tables were never compared. The derivative's copy is fixed; the 1.x and
+  2.x releases were signed off with the old one.
+- The mutant that holds `test_mode` at 0 in the scan codec's output gate
+  survives at both levels' sign-off. The RTL has no chains (the layout
+  stitches them), so its `scan_out` is 0 in every state and no RTL test can
+  tell the mutant apart, as in 1.2 and 2.x.
 
 Listed in release 2.1.1:
 
