@@ -498,3 +498,99 @@ with the ``pll_clk`` leg off, are not exposed.
 The hand-off set of 2.1.1 (``make g211_handoff``, in ``build/handoff_2_1_1``)
 has the same files as 2.1's. Its manifest names 2.1's final top as the start
 of the change, with its sum, and lists the spares taken into use.
+
+Release 3.0: the 1,024-row derivative
+-------------------------------------
+
+Release 3.0 is a derivative for a processor variant with twice the L2
+capacity: each bank holds 1,024 rows, so the tile stores 128 KiB. It is a tile
+of its own, ``l2_data_tile_1024`` with four ``l2_bank_1024`` partitions, and
+its GDS, LEF, Liberty and netlists carry those names, so they can sit in one
+library beside the 512-row tile's. It runs at 115 MHz and keeps the 512-row
+tile's clocks, modes, resets, port budgets, scan, ring and registers, except
+for what "L2 data-array tile, 1,024-row derivative: interface" lists. Sizes
+are derived in "L2 data-array tile, 1,024-row derivative: plan".
+
+What differs for the integrator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``bankN_req_row`` is 10 bits, so each notch edge carries 1,068 bank pins
+  (534 a bank) instead of 1,066.
+- The outline is larger. The bounding square is 4,777.92 um on a side, and
+  the notch left for the L2 controller is 2,630.88 um square, so the L is
+  15.91 mm2. The notch corner lies at (2,147.04, 2,147.04) um from the tile
+  origin, on the row and site grid, as before. The tile may be placed in R0 or
+  MX only.
+- The bank pins stand farther out along the notch edges (table below), and
+  the L2 controller's facing edges must be 2,630.88 um long.
+- The fail log entries and ``ERROR_ROW`` carry the row in bits ``[9:0]``, and
+  a March element takes 1,024 rows.
+- The top's drop is fed at the outline as in 2.1, with the share of 1.5% in
+  the top and 1.5% in each partition.
+
+====================== ================================================== =================================================
+level                  outline                                            placed as
+====================== ================================================== =================================================
+``l2_bank_1024``       2,010.00 x 1,281.42 um, ports on the east edge     ``u_bank0`` and ``u_bank1`` R0, ``u_bank2`` and
+                                                                          ``u_bank3`` MXR90
+``l2_data_tile_1024``  L, 4,777.92 um bounding square, 2,630.88 um notch  one instance
+====================== ================================================== =================================================
+
+Pins
+~~~~
+
+Banks 0 and 1 use the vertical notch edge (Metal3), banks 2 and 3 the
+horizontal one (Metal2), with ``l2_clk`` at the corner. Ring ports are on the
+west edge, and clocks, resets, test and scan ports on the south edge. The
+exact order, with each pin's edge, layer and position, is ``pin_order.csv``
+of the hand-off set, written by the floorplan script, and ``pin_order.rst``
+of the set gives it as tables. Within a bank the order is 1.2's with the
+tenth row bit added. Distances count from the notch corner to each pin's
+centre.
+
+=============================== ============ ============================
+edge, bank                      positions    first to last pin
+=============================== ============ ============================
+vertical, ``l2_clk``            0            1.05 um
+vertical, bank 1                1 to 534     371.54 to 1,299.32 um
+vertical, bank 0                535 to 1068  1,672.96 to 2,600.74 um
+horizontal, bank 2              0 to 533     371.54 to 1,299.32 um
+horizontal, bank 3              534 to 1067  1,672.96 to 2,600.74 um
+=============================== ============ ============================
+
+Supply
+~~~~~~
+
+The chip's grid joins the tile's ``VDD`` and ``VSS`` at the west and south
+edges, as for 2.1. Every TopMetal2 strap ends on the west edge, 10.08 um
+inside the outline and 4 um wide (79 ``VDD`` and 80 ``VSS`` feed points), and
+on the south edge the lowest TopMetal2 strap of each net takes the TopMetal1
+straps that end there (79 points each, ``VSS`` at y = 21.84 um and ``VDD`` at
+y = 29.84 um). That makes 317 feed points, written from the layout by
+``scripts/ir_sources.tcl`` and checked against it by ``make
+d30_tile_ir_sources``. With this feed the top's drop is 0.98% (11.7 mV)
+against its 1.5%, and a partition's 0.057% against its 1.5%. The partitions
+take their current from their TopMetal1 pins under the tile's TopMetal2
+straps.
+
+Timing at the pins
+~~~~~~~~~~~~~~~~~~
+
+The bank port budgets are the tile's: 3.48 ns at the pins in ``full``,
+8.0 ns in ``safe`` and 16.0 ns in ``shift``, against ``l2_clk`` at its pin.
+The tile meets them with 1.77 ns or more of setup at slow in ``full``, and
+the bank outputs' hold at fast is +0.30 ns or more against the -0.6 ns
+minimum output delay. ``l2_clk`` leaves the tile 4.48 ns after ``pll_clk``
+(4.15 ns after ``ref_clk``) at slow, 0.56 ns later than 1.2's, and the
+partition clock pins arrive within 0.086 ns of it.
+
+The stop latch's window of the ``pll_clk`` restart edge that can give one
+short ``l2_clk`` pulse is +0.565 to +0.670 ns after the 4th ``ref_clk`` edge
+at slow and +0.236 to +0.283 ns at fast, half as wide as 2.1.1's. It stays a
+listed weakness. The ``l2_clk`` phases at the pin and the ``pll_clk`` duty
+range that the derivative needs were not yet measured on its layout.
+
+The hand-off set of 3.0 (``make d30_handoff``, in ``build/handoff_3_0``) has
+the files of 2.1.1's set under the derivative's names, with the tile's
+timing models in each mode and corner, and its read-back is ``make
+d30_handoff_check``.

@@ -98,3 +98,22 @@ Run 20 is release 2.1.1, 2.1's top changed in metal and vias alone by the
 rate mux's stop latch, with the figures of its release run
 (``release-2.1.1.rst``); its hold is the latch's gating check at the leg
 gate. The change's record is ``release-2.1.1-eco.rst``.
+
+Derivative ``l2_bank_1024`` and ``l2_data_tile_1024`` (release 3.0)
+-------------------------------------------------------------------
+
+The 1,024-row derivative is laid out from synthesis in its own build tree
+(``build/d30``). Its first runs are in ``release-3.0-start.rst``. The rows
+below are the layouts that commit ``a9b4f6e`` builds, with the figures of
+sign-off's whole runs (both SIGNOFF PASS, ``--record``). A clean checkout
+of ``a9b4f6e`` rebuilt both levels' final DEF, database and GDS byte for
+byte. Setup of
+the tile is the worst over modes with the partitions by their views, and area
+the cells without macros, fill or decap (the top's without its partitions).
+
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+run                                 stage      WNS ns   TNS ns hold ns slow/fast overflow DRC   area um2    record
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+partition, SRAM clock offset        GDS        +0.274   0      +0.409 / +0.142   1 track  0     358,511     ``l2_bank_1024-sram-offset.rst``
+tile, stop latch lead               GDS        +1.491   0      +0.129 / +0.026   0        0     146,959     ``l2_data_tile_1024-floorplan.rst``, ``l2_data_tile_1024-stop-latch.rst``
+=================================== ========== ======== ====== ================= ======== ===== =========== ======================================

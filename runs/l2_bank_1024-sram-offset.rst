@@ -1,5 +1,5 @@
 SRAM clock offset of the derivative
-==================================
+===================================
 
 The 1,024-row macros need about 0.86 ns more from clock to read data than the
 512-row ones (7.35 ns at slow at a 0.107 ns clock slew and 10 fF). With the
@@ -38,8 +38,8 @@ figure, final partition                            slow                   fast
 ================================================== ====================== ======================
 SRAM clock pins against the stage-C mean (flow)    -0.359 to -0.282 ns    -0.165 to -0.124 ns
 read path, ``A_CLK`` to stage C (flow)             +0.283 ns
-the same on a tree with the pins balanced           -0.043 ns (tree stage)
-worst setup in ``full`` (sign-off)                 +0.274 ns (the read path)
+the same on a tree with the pins balanced          -0.043 ns (tree)
+worst setup in ``full`` (sign-off), the read path  +0.274 ns
 hold from ``A_CLK`` into stage C                                          2.42 ns
 ``A_DIN`` setup after the tree / hold (flow)       2.025 ns               0.157 ns
 ``A_ADDR`` setup after the tree / hold (flow)      3.952 ns               0.174 ns
