@@ -22,6 +22,7 @@ include deriv30/layout.mk
 include deriv30/tile.mk
 include deriv30/runt_sim.mk
 include deriv30/handoff.mk
+include deriv30/checks.mk
 
 # The base of later metal-only changes: a digest of 3.0's final databases and GDS at both levels,
 # which the release run records.
@@ -44,6 +45,7 @@ D30_SIGNOFF_STEPS = \
 	"tile sign-off|signoff run signoff/l2_data_tile_1024.toml -j 8 $(SIGNOFF_ARGS)" \
 	"tile checks|$(D30_MAKE_STEP) d30_tile_checks d30_tile_check_cases d30_tile_reset_split_case d30_tile_ir_sources" \
 	"stop latch window|$(D30_MAKE_STEP) d30_tile_stop_latch_check d30_tile_stop_latch_check_case D30_TOP_STAGE=final" \
+	"layout checks|$(D30_MAKE_STEP) d30_layout_checks" \
 	"runt timing simulation|$(D30_MAKE_STEP) d30_runt_sim g211_layouts d30_runt_sim_case" \
 	"RTL tests|$(D30_MAKE_STEP) d30_tests" \
 	"hand-off views|$(D30_MAKE_STEP) d30_handoff d30_handoff_check d30_handoff_check_case" \

@@ -339,9 +339,9 @@ d30_reset_x: d30_source
 # project's capture bench with its top and row ports taken as the derivative's. The case drops
 # the CAPTURE registers' test-mode hold and must fail with bursts at the reset default.
 D30_SCAN := $(D30_TESTS)/scan_capture
-D30_SCAN_TOP_NETLIST := $(D30_WORK)/l2_data_tile/final/l2_data_tile.v
+D30_SCAN_TOP_NETLIST := $(D30_WORK)/l2_data_tile/final/$(D30_TILE).v
 D30_SCAN_TOP_CHAINS := $(D30_WORK)/l2_data_tile/place/chains.txt
-D30_SCAN_BANK_NETLIST := $(D30_WORK)/l2_bank/final/l2_bank.v
+D30_SCAN_BANK_NETLIST := $(D30_WORK)/l2_bank/final/$(D30_BANK).v
 D30_SCAN_BANK_CHAINS := $(D30_WORK)/l2_bank/place/chains.txt
 D30_SCAN_VARIABLES = SCAN_STAGE=d30 SCAN_CAPTURE_RUN=$(D30_SCAN) SCAN_CELLS="$(filter-out %_512x64_c2_bm_bist.v \
 	%_512x32_c2_bm_bist.v,$(SCAN_CELLS)) $(D30_SRAM_MODELS)" SCAN_MODEL="$(addprefix $(D30_SCAN)/src/,$(SCAN_MODEL))" \
