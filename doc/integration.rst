@@ -587,8 +587,10 @@ partition clock pins arrive within 0.086 ns of it.
 The stop latch's window of the ``pll_clk`` restart edge that can give one
 short ``l2_clk`` pulse is +0.565 to +0.670 ns after the 4th ``ref_clk`` edge
 at slow and +0.236 to +0.283 ns at fast, half as wide as 2.1.1's. It stays a
-listed weakness. The ``l2_clk`` phases at the pin and the ``pll_clk`` duty
-range that the derivative needs were not yet measured on its layout.
+listed weakness. At the ``l2_clk`` pin the phases are 4.328 ns and more with
+one derate on both edges, and 4.021 ns cross-derated, at slow. The tile
+needs a ``pll_clk`` duty of 45.08 to 55.17% for the 3.9 ns bound read with
+one derate, and 48.61 to 51.82% read cross-derated.
 
 The hand-off set of 3.0 (``make d30_handoff``, in ``build/handoff_3_0``) has
 the files of 2.1.1's set under the derivative's names, with the tile's

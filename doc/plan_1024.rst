@@ -311,6 +311,25 @@ and the access rate are the same and a 1,024-row macro's read costs little
 more than a 512-row one's. The outline feed is longer, the square being
 0.48 mm wider, so the top's drop is expected above 2.1's 0.63%.
 
+Scan
+----
+
+The chains keep their number and split, 14 in each partition and 8 in the
+top. A partition's scan flops grow by the row registers' tenth bits, from
+3,147 to 3,170, and the top's are 1.2's.
+
+=============================== ====== ============ ================
+group                           chains scan flops   chain length
+=============================== ====== ============ ================
+each ``l2_bank_1024``           14     3,170        226 or 227
+top, core domain                7      583          83 or 84
+top, ring domain (chain 63)     1      370          370
+=============================== ====== ============ ================
+
+The counts are from the stitched layouts, and the scan flush simulation
+shifts through every chain at these lengths. The ring chain still sets the
+pattern load at 370 x 40 ns = 14.8 us.
+
 Spare cells
 -----------
 

@@ -121,5 +121,7 @@ of a smaller square. The tile draws 142.6 mW on the workload at typical,
 Not checked
 -----------
 
-The hand-off set and the spare reach check had not run on this layout when
-the record was written. The stricter antenna deck was not run.
+The stricter antenna deck was not run. The hand-off set's read-back and the
+spare reach check ran on this layout after the record's figures and pass
+(``make d30_handoff_check``, ``make d30_spare_reach``): every spare group is
+within its reach, the scan codec's at 338.6 to 370.8 um against 500 um.

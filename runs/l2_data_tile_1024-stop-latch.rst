@@ -72,9 +72,13 @@ Insertion and phases
 The leg's insertion from ``pll_clk`` to the gate's clock pin is 0.390 to
 0.431 ns at slow and 0.155 to 0.171 ns at fast. The tile's insertion from
 the ``pll_clk`` port is 4.479 ns against 5.1 ns. Steady ``l2_clk`` phases in
-the simulation are 4.309 and 4.387 ns at slow. The phases at the pin with one
-derate and cross-derated, and the input duty that the tile needs, were not
-yet measured on this layout.
+the simulation are 4.309 and 4.387 ns at slow. At the pin, on sign-off's
+extraction (``make d30_l2_clk_phase``), the phases are 4.328 ns (high) and
+4.365 ns (low) at slow with one derate on both edges, and 4.021 and
+4.058 ns cross-derated, so the derivative meets 3.9 ns by either reading.
+The tile then needs a ``pll_clk`` duty of 45.08 to 55.17% with one derate and
+48.61 to 51.82% cross-derated. The phases are wider than the 125 MHz
+grade's because the period is 8.696 ns, not 8.0 ns.
 
 Not checked
 -----------

@@ -65,7 +65,7 @@ layout is in [doc/l2_data_tile_1024.png](doc/l2_data_tile_1024.png) and
 |---|---|---|---|---|---|
 | throughput, all four banks | 14.7 GB/s (125 MHz: 15.99 GB/s) | 14.72 GB/s | 16.0 GB/s | 14.72 GB/s | testbench `+test=workload` |
 | read latency | at most 7 cycles | 4 cycles | 4 cycles | 4 cycles | testbench, every run |
-| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.000 ns in the bench; 3.977 ns at the pin from the layout (3.724 ns cross-derated, listed) | 4.348 ns in the bench; at the pin open | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
+| core-clock phase in 50 rate switches each way and 221 PLL starts | at least 3.9 ns | 4.348 ns | 4.000 ns in the bench; 3.977 ns at the pin from the layout (3.724 ns cross-derated, listed) | 4.348 ns in the bench; 4.328 ns at the pin from the layout (4.021 ns cross-derated) | testbench `+test=rate_switch`, `+test=safe`, `make rate_restart` |
 | core-clock phase with `pll_clk` stopped at every edge of a switch | at least 3.9 ns | 4.348 ns, 0 of 2,760 restarts fail | 4.000 ns, 0 of 2,940 restarts fail | 4.348 ns, 0 of 2,760 restarts fail (RTL) | `make eco2_rate_switch_stop` (2.1.1: step *pll_clk stopped in a switch* of `make signoff`) |
 | restart edge that gives a runt on `l2_clk` (`pll_clk` stopped low 60 to 80 ns, leg on) | none (3.9 ns from any state) | -0.27 to +0.49 ns | +0.699 to +0.914 ns at slow, +0.288 to +0.375 ns at fast (2.1: -0.234 to +0.770 ns), listed | +0.565 to +0.670 ns at slow, +0.236 to +0.283 ns at fast (0.105 / 0.047 ns wide), listed | step *rate mux window*, `make g211_runt_sim` |
 | requests or ring writes lost or repeated in rate switches | none | none | none | none | testbench `+test=rate_switch` |
@@ -128,13 +128,15 @@ Release 3.0 (the 1,024-row derivative), on the way to its release:
   against -0.30 +- 0.08 ns at slow), the reset bound's split (top at most
   3.58 ns of its 6.0, partition at most 1.73 ns of its 2.0), the stop
   window narrowed to 0.105 / 0.047 ns and its timing simulation.
-- Open: the release run (`make d30_signoff_steps` on a clean checkout, then
-  `make signoff_2_1_1` in the same checkout), with the spare reach check, scan
-  flush and capture on the derivative's netlists, the top's equivalence, the
-  `l2_clk` phases at the pin and the input duty, and the hand-off set of 3.0
-  with its read-back, whose targets are not yet steps of the release; the
-  integration notes of 3.0; the closure record; `make signoff` still builds
-  2.1.1.
+- Also closed, on the same layouts: the spare reach check, scan flush and
+  capture on the final netlists, the top's equivalence, the `l2_clk` phases
+  at the pin (4.328 ns, 4.021 ns cross-derated, against 3.9 ns) with the
+  input duty that the tile needs (45.08 to 55.17%, 48.61 to 51.82%
+  cross-derated), and the hand-off set of 3.0 with its read-back.
+- Open: the release run (`make d30_signoff_steps SIGNOFF_ARGS=--release` on
+  a clean checkout of the release commit, then `make signoff_2_1_1` in the
+  same checkout), after which `make signoff` builds 3.0 and its digest is
+  recorded; the closure record by class of violation.
 - Thin: the tile's hold is +0.026 ns, the stop latch's gating check at the
   allow pin at fast, which falls as the lead grows; `pll_enable`'s removal at
   fast is +0.234 ns (2.1.1: +0.257 ns).
