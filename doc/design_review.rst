@@ -604,8 +604,8 @@ the RTL and the kit's views of the 1,024-row macros, for what fails in
 ordinary operation, at limits and mode changes, and against the budgets.
 Nothing was run for the reading. The fixes are in "L2 data-array tile,
 1,024-row derivative: plan". The column on the right names the test or run
-that answers each case. Where it says *open*, the run has not yet been made
-on the derivative.
+that answers each case, on the layouts that commit ``a9b4f6e`` builds. The
+release run of 3.0 has not yet been made.
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +631,13 @@ on the derivative.
        The window is D-to-Q plus the path to the allow pin plus the latch's
        hold less the lead, and it is released as it is left, narrower than
        2.1.1's at both corners.
-     - Open: the stop window analysis and the runt timing simulation on the
-       derivative's tile, its gating holds, removal and recovery of the leg
-       at slow and fast, the ``l2_clk`` phases and the leg's insertion.
+     - ``make d30_tile_stop_latch_check`` and ``make d30_runt_sim`` with
+       their cases (run record *Stop latch of the derivative*): lead 0.363 /
+       0.143 ns, window 0.105 / 0.047 ns against 2.1.1's 0.215 / 0.087 ns,
+       every runt of the simulation inside it, allow pin gating hold +0.129
+       / +0.026 ns, every removal and recovery positive;
+       ``make d30_l2_clk_phase``: phases 4.328 ns, 4.021 ns cross-derated,
+       leg insertion 0.431 / 0.171 ns.
    * - R34
      - With the SRAM clock pins 0.30 ns early, the skew measured as 1.x and
        2.x did (SRAM pins counted) widens by 0.22 to 0.30 ns, to about 0.5
@@ -644,8 +648,11 @@ on the derivative.
        latency target of 0.30 ns early against their stage-C registers'
        mean at slow, within +-0.08 ns. The skew targets count the
        registers, and the skew with the SRAM pins counted is given beside.
-     - Open: the project's SRAM clock offset check and its case, the skew
-       checks of both levels, and the read path at slow.
+     - ``make d30_sram_offset`` and its case: -0.359 to -0.282 ns at
+       slow; ``make d30_check_clock`` and ``make d30_tile_checks``: skew
+       0.229 ns in the partition (0.478 ns with the SRAM pins) and 0.520 ns
+       across the tile (0.793 ns); read path +0.283 ns at slow (run record
+       *SRAM clock offset of the derivative*).
    * - R35
      - 339 rows would give a die of 1,288.98 um and 2,590,850 um2, over the
        outline goal of 2,576,000 um2. The floorplan script's 53% rule would
@@ -653,8 +660,9 @@ on the derivative.
      - 337 rows and a set die of 2,010.00 x 1,281.42 um. The derivative's
        utilization target is 61% counting the macros, with 1.2's tolerance,
        in every check that held 53%.
-     - Open: the partition's ``die_area_um2`` goal in sign-off and the
-       project's utilization check on the derivative.
+     - Sign-off of ``l2_bank_1024``: ``die_area_um2`` 2,575,654 um2 under
+       its goal; ``make d30_utilization``: 61.0% against 61%, and the
+       floorplan check at placement (59.4%, within the tolerance).
    * - lesser
      - Without 2.1's join of the notch channel's stubs, 2.0 read 1.953%
        with the outline feed. The tile's outline goal named the L where the
@@ -665,6 +673,8 @@ on the derivative.
        22,828,520 um2. The bound is split as 6.0 ns in the top and 2.0 ns in
        the partition. The capture pulses take ``pll_clk`` after the same
        delay as the leg.
-     - Open: the tile's IR drop with the outline feed, its
-       ``die_area_um2`` goal, flat timing of the reset inputs at each
-       partition, and the record of the stop latch's lead.
+     - Sign-off of ``l2_data_tile_1024``: IR drop 0.98% with the outline
+       feed, ``die_area_um2`` 22,828,520 um2; ``make d30_tile_checks``:
+       the reset shares at most 3.584 ns (top) and 1.726 ns (partition),
+       whole at most 5.213 ns, with its case; run record *Stop latch of the
+       derivative* for the capture pulses.
