@@ -57,7 +57,8 @@ derivative's own checks (`make d30_partition_checks`, `make d30_tile_checks`,
 records are [the start](runs/release-3.0-start.rst),
 [the SRAM clock offset](runs/l2_bank_1024-sram-offset.rst),
 [the tile floorplan and bank ports](runs/l2_data_tile_1024-floorplan.rst) and
-[the stop latch](runs/l2_data_tile_1024-stop-latch.rst). The derivative's
+[the stop latch](runs/l2_data_tile_1024-stop-latch.rst) and
+[the closure by class of violation](runs/release-3.0-closure.rst). The derivative's
 layout is in [doc/l2_data_tile_1024.png](doc/l2_data_tile_1024.png) and
 [doc/l2_bank_1024.png](doc/l2_bank_1024.png).
 
@@ -136,7 +137,7 @@ Release 3.0 (the 1,024-row derivative), on the way to its release:
 - Open: the release run (`make d30_signoff_steps SIGNOFF_ARGS=--release` on
   a clean checkout of the release commit, then `make signoff_2_1_1` in the
   same checkout), after which `make signoff` builds 3.0 and its digest is
-  recorded; the closure record by class of violation.
+  recorded.
 - Thin: the tile's hold is +0.026 ns, the stop latch's gating check at the
   allow pin at fast, which falls as the lead grows; `pll_enable`'s removal at
   fast is +0.234 ns (2.1.1: +0.257 ns).
