@@ -137,7 +137,9 @@ Release 3.0 (the 1,024-row derivative), on the way to its release:
 - Open: the release run (`make d30_signoff_steps SIGNOFF_ARGS=--release` on
   a clean checkout of the release commit, then `make signoff_2_1_1` in the
   same checkout), after which `make signoff` builds 3.0 and its digest is
-  recorded.
+  recorded. A rehearsal of the steps alone passed 12 of 12 on a clean
+  checkout of `1d26665`, both levels SIGNOFF PASS, with the working build's
+  digest ([record](runs/release-3.0-rehearsal.rst)).
 - Thin: the tile's hold is +0.026 ns, the stop latch's gating check at the
   allow pin at fast, which falls as the lead grows; `pll_enable`'s removal at
   fast is +0.234 ns (2.1.1: +0.257 ns).
