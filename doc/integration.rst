@@ -157,11 +157,11 @@ The tile is timed in three modes. ``full`` is mission use at ``pll_clk``
 (25 MHz). The at-speed capture burst of scan test runs at ``pll_clk`` and is
 timed in ``full``, where ``test_mode`` is left free.
 
-``test_mode`` must be static in mission use and changed only with the clocks
-stopped. With ``test_mode`` 1 the chains shift on ``shift_clk`` while
-``scan_en`` is 1, through the 8 channels ``scan_in[7:0]`` and
-``scan_out[7:0]``, and the capture burst follows the fall of ``scan_en`` as
-``CAPTURE`` sets it. ``CAPTURE`` and ``RATE`` are written through the ring
+``test_mode`` must be static in mission use and changed only with all four
+clocks stopped, ``ref_clk`` included. With ``test_mode`` 1 the chains shift on
+``shift_clk`` while ``scan_en`` is 1, through the 8 channels ``scan_in[7:0]``
+and ``scan_out[7:0]``, and the capture burst follows the fall of ``scan_en``
+as ``CAPTURE`` sets it. ``CAPTURE`` and ``RATE`` are written through the ring
 before ``test_mode`` rises, and refuse writes in test mode. The tester must
 wait at least the settle count after ``scan_en`` falls, which the plan derives
 from the ``scan_en`` tree. ``scan_out`` is held low outside test mode. The

@@ -27,7 +27,7 @@ Clocks, resets and test
 port           dir   description
 ============== ===== ===================================================================
 ``pll_clk``    in    115 MHz (8.696 ns) from the chip PLL; may stop high or low
-``ref_clk``    in    50 MHz (20 ns) from the board oscillator, always running
+``ref_clk``    in    50 MHz (20 ns) from the board oscillator, always running in mission use
 ``ring_clk``   in    25 MHz (40 ns), asynchronous to the other clocks
 ``shift_clk``  in    25 MHz (40 ns) scan shift clock, used only while ``test_mode`` is 1
 ``core_rst_n`` in    core reset, active low, asynchronous
@@ -68,7 +68,8 @@ port                dir   width description
 ``ring_out_data``   out   8     packet byte
 =================== ===== ===== ===============================================
 
-All ring ports are on ``ring_clk``.
+All ring ports are on ``ring_clk``, and on ``shift_clk`` while ``test_mode``
+is 1.
 
 Bank access
 -----------
@@ -129,7 +130,8 @@ mission write accepted by that bank stores its codeword with bit ``FIRST``
 inverted, and also bit ``SECOND`` when ``DOUBLE`` is 1. The injection is then
 disarmed. BIST writes are never injected. When both positions are equal and
 ``DOUBLE`` is 1, the bit is inverted twice, so the codeword is stored as
-encoded.
+encoded. A ``FIRST`` or ``SECOND`` above 287 inverts no bit, and the write
+still disarms the injection.
 
 A mission write accepted after the response to the ``INJECT`` write has
 started is injected if it is the first. A write accepted before the last
@@ -221,7 +223,7 @@ The MISR of a bank is 64 bits. On each BIST read it folds the 288 bits read,
 ``fold = d[63:0] ^ d[127:64] ^ d[191:128] ^ d[255:192] ^ {32'b0, d[287:256]}``,
 and updates as
 ``misr = {misr[62:0], 1'b0} ^ (misr[63] ? 64'h1B : 64'h0) ^ fold``. The
-start of a program clears it.
+start of a program clears the MISR of each selected bank.
 
 The fail log of a bank holds ``FAIL_LOG_DEPTH`` entries (6 in this design).
 Each failing read fills the next free entry with its row, the program's
@@ -234,17 +236,24 @@ Running a program
 ~~~~~~~~~~~~~~~~~
 
 Writing ``BIST_CTRL`` with ``START`` set starts the program on the banks that
-``BANKS`` selects, unless a program is running, in which case the write is
-ignored. The sequencer first takes each selected bank: the bank lowers
-``bankN_req_ready``, finishes every request it has accepted (every accepted
-read is answered), and then belongs to BIST. Elements 0 to ``LENGTH`` then run
-one after another on all selected banks together. At the end the banks are
-released, and ``bankN_req_ready`` rises again. BIST reads never raise
-``bankN_rsp_valid``. Banks that are not selected serve requests throughout.
+``BANKS`` selects. While a program runs, every write to ``BIST_CTRL`` is
+ignored, ``BANKS`` included. The sequencer first takes each selected bank:
+the bank lowers ``bankN_req_ready``, finishes every request it has accepted
+(every accepted read is answered), and then belongs to BIST. Elements 0 to
+``LENGTH`` then run one after another on all selected banks together. At the
+end the banks are released, and ``bankN_req_ready`` rises again. BIST reads
+never raise ``bankN_rsp_valid``. Banks that are not selected serve requests
+throughout. A ``START`` with ``BANKS`` 0 takes no bank and sets ``done``
+within 40 cycles.
+
+``BIST_LENGTH`` is taken at ``START``. Write ``ELEMENT`` registers only while
+``BIST_STATUS.busy`` is 0, because each element is read when it starts.
 
 Takeover and release are exact to the edge. Every selected bank lowers
 ``bankN_req_ready`` at the same edge ``F``, and a request presented at ``F``
-is still accepted. Each bank is then taken at the latest of these edges:
+is still accepted. ``F`` is the third edge of ``l2_clk`` after the core
+carries out the ``START`` write, and it comes before the write's response
+starts. Each bank is then taken at the latest of these edges:
 
 =================================================== ==========================
 event                                               bank taken no earlier than
@@ -340,9 +349,11 @@ address   name              access reset  fields
 0x010+i   ``ELEMENT[i]``    RW     0      element ``i`` (0 to 15), below
 ========= ================= ====== ====== ===================================================
 
-``BIST_STATUS.done`` is set when a program ends and cleared when one starts.
-Writing ``INJECT`` with ``ARMED`` 1 arms it; ``ARMED`` reads 1 until the
-injection is used, and writing it with ``ARMED`` 0 disarms it.
+``BIST_STATUS.busy`` rises and ``done`` clears at the edge after the core
+carries out the ``START`` write, and ``busy`` falls and ``done`` rises at the
+release edge ``T + 4 + D``. Writing ``INJECT`` with ``ARMED`` 1 arms it;
+``ARMED`` reads 1 until the injection is used, and writing it with ``ARMED``
+0 disarms it.
 
 ``ELEMENT[i]``:
 
@@ -369,15 +380,15 @@ offset     name               access fields
 0x03       ``ERROR_ROW``      RO     ``[8:0]`` ROW, ``[16]`` CORRECTED, ``[17]`` UNCORRECTABLE
 0x04       ``MISR_LOW``       RO     ``misr[31:0]``
 0x05       ``MISR_HIGH``      RO     ``misr[63:32]``
-0x10+16e   ``LOG[e]``         RO     ``[8:0]`` row, ``[19:16]`` element index, for entry ``e``
+0x10+16e   ``LOG[e]``         RO     ``[8:0]`` row, ``[19:16]`` element index, for entry ``e`` (0 to 5)
 0x11+16e   ``LOG[e].BITS[k]`` RO     failing-bit vector ``[32k+31:32k]``, ``k`` = 0 to 8
 ========== ================== ====== ================================================================
 
-The tile reads a bank register as two 16-bit halves in successive cycles, so
-a read of ``STATUS``, ``MISR_*`` or ``LOG`` while a program runs may combine
-halves from two cycles. Their values are exact once ``BIST_STATUS.done`` is
-set. Log entries beyond ``STATUS.entries`` read as 0. Addresses that no table
-lists answer ``NOREG``.
+The tile reads a bank register as two 16-bit halves in successive cycles, the
+lower half first, so a read of ``STATUS``, ``MISR_*`` or ``LOG`` while a
+program runs may combine halves from two cycles. Their values are exact once
+``BIST_STATUS.done`` is set. Log entries beyond ``STATUS.entries`` read as 0.
+Addresses that no table lists answer ``NOREG``.
 
 Core clock and rate switch
 --------------------------
@@ -385,20 +396,23 @@ Core clock and rate switch
 ``RATE`` selects the core clock. A write to it is answered ``OK`` at once and
 the core clock then moves to the other leg through a glitch-free switch: the
 old clock stops low, and the new one starts after a pause of a few cycles of
-each. No high or low phase of ``l2_clk`` is shorter than 3.9 ns, during a
-switch or at any other time. Bank traffic simply follows ``l2_clk``, so no
-request or response is lost or repeated by a switch. A ring write that meets a
-switch completes once; its response may be delayed by the pause.
+each. The new leg's first edge comes within 200 ns of the write's last byte.
+Bank traffic simply follows ``l2_clk``, so no request or response is lost or
+repeated by a switch. A ring write that meets a switch completes once; its
+response may be delayed by the pause.
 
 When ``pll_clk`` shows no edge for 4 ``ref_clk`` cycles, the core clock moves
 to ``ref_clk``, whatever ``RATE`` says. It moves back when ``pll_clk`` toggles
 again and ``RATE`` is 1.
 
-The 3.9 ns bound holds from any state in which the rate mux may power up or
-be left when ``pll_clk`` stops: high, low, in a switch or with its ``pll_clk``
-leg still enabled. However ``pll_clk`` then starts or restarts, relative to
-``ref_clk``, the ``pll_clk`` leg passes no pulse until it has been shut
-through its own synchronizer, and it opens only through the normal switch.
+With ``pll_clk`` running at power-up, both legs may start enabled, and
+``l2_clk`` may have short phases in the first 100 ns. From then on, and from
+any state in which the rate mux is left when ``pll_clk`` stops (high, low, in
+a switch or with its ``pll_clk`` leg still enabled), no high or low phase of
+``l2_clk`` is shorter than 3.9 ns, during a switch or at any other time.
+However ``pll_clk`` later starts or restarts, relative to ``ref_clk``, the
+``pll_clk`` leg passes no pulse until it has been shut through its own
+synchronizer, and it opens only through the normal switch.
 
 The bound applies at the ``l2_clk`` pin, with ``pll_clk`` at 50% duty at its
 port (the duty range the tile accepts is in the integration notes). A phase
@@ -431,10 +445,11 @@ Core reset
 ``core_rst_n`` resets the core domain and the banks. The core clock keeps
 running. While it is low:
 
-- every ``bankN_req_ready`` falls at an edge of ``l2_clk``, within 8 cycles,
-  and stays 0, so no request is accepted while the core is in reset;
-- every read accepted before ``bankN_req_ready`` fell is answered once, as in
-  normal operation, before the banks reset;
+- every ``bankN_req_ready`` is 0 from an edge of ``l2_clk`` within 8 cycles
+  on (a bank that BIST releases in those cycles may raise it first), so no
+  request is accepted after that edge while the core is in reset;
+- every read accepted up to that edge is answered once, as in normal
+  operation, before the banks reset;
 - core registers, ECC counters, MISRs and fail logs return to their reset
   values and a running BIST program stops;
 - ``RATE``, ``CAPTURE`` and the core clock are unchanged;
@@ -469,9 +484,9 @@ core domain is not reset. Bytes are taken again from the third rising edge of
 Scan test
 ---------
 
-With ``test_mode`` 1 the core clock and the ring-side registers run from
-``shift_clk`` while ``scan_en`` is 1. Each of the 64 chains then shifts one bit
-per ``shift_clk`` cycle. Chain ``c`` takes
+With ``test_mode`` 1 the ring-side registers run from ``shift_clk``, and the
+core clock does too while ``scan_en`` is 1. While ``scan_en`` is 1, each of
+the 64 chains shifts one bit per ``shift_clk`` cycle. Chain ``c`` takes
 
 - ``scan_in[c]`` for ``c`` below 8;
 - ``scan_in[c mod 8] ^ scan_in[(c mod 8 + c div 8) mod 8]`` for other ``c``.
@@ -481,14 +496,19 @@ per ``shift_clk`` cycle. Chain ``c`` takes
 28 to 41 in bank 2, 42 to 55 in bank 3, and 56 to 63 in the top, with the
 ring-side registers on chain 63. Chain lengths are given in the plan.
 
-When ``scan_en`` falls, the clock controller waits ``CAPTURE[15:8]`` cycles of
-``pll_clk`` after its own 4-cycle synchronizer, then gives ``CAPTURE[2:0]`` pulses of ``pll_clk`` to the core (a
-launch and a capture for the default of 2), then holds the core clock low
-until ``scan_en`` rises. Shifting loads every register on a chain, so after scan test the bank and
-ring outputs are undefined until a core reset (and a ring reset, for the ring
-side) has acted. The registers of the rate mux and the clock controller
-and ``RATE`` and ``CAPTURE`` are on no chain, and shifting never resets the core,
-since in test mode the reset ports act directly. ``CAPTURE`` is written through
+When ``scan_en`` falls, the clock controller gives ``CAPTURE[2:0]`` pulses of
+``pll_clk`` to the core (a launch and a capture for the default of 2), then
+holds the core clock low until ``scan_en`` rises. The first capture pulse is
+rising edge ``CAPTURE[15:8]`` + 4 of ``pll_clk`` after ``scan_en`` falls,
+counting the first rising edge after the fall as 1, or one edge later when the
+fall is within a setup time of an edge. Raising ``test_mode`` while
+``scan_en`` is 0 acts as a fall of ``scan_en``.
+
+Shifting loads every register on a chain, so after scan test the bank and ring
+outputs are undefined until a core reset (and a ring reset, for the ring side)
+has acted. The registers of the rate mux and the clock controller and ``RATE``
+and ``CAPTURE`` are on no chain, and shifting never resets the core, since in
+test mode the reset ports act directly. ``CAPTURE`` is written through
 the ring before ``test_mode`` rises. In test mode it ignores writes and ring
 resets, so neither the shifted ring-side flops, nor ring traffic, nor a ring
 reset between patterns can change the settle count or the burst length.

@@ -42,7 +42,7 @@ keep their meaning, so no other field moves.
 register           access fields
 ================== ====== ================================================================
 ``ERROR_ROW``      RO     ``[9:0]`` ROW, ``[16]`` CORRECTED, ``[17]`` UNCORRECTABLE
-``LOG[e]``         RO     ``[9:0]`` row, ``[19:16]`` element index, for entry ``e``
+``LOG[e]``         RO     ``[9:0]`` row, ``[19:16]`` element index, for entry ``e`` (0 to 5)
 ================== ====== ================================================================
 
 Bits 10 to 15 of both read 0. ``ERROR_ROW`` is still read as two 16-bit
