@@ -6,7 +6,8 @@
 # layout, else on the flow's own.
 
 .PHONY: d30_spare_reach d30_spare_reach_case d30_scan_flush d30_scan_flush_cases d30_final_scan_capture \
-	d30_top_equiv d30_top_equiv_case d30_l2_clk_phase d30_l2_clk_phase_case d30_layout_checks
+	d30_top_equiv d30_top_equiv_case d30_l2_clk_phase d30_l2_clk_phase_case d30_layout_checks \
+	d30_scan_enable_gate d30_scan_enable_gate_case
 
 D30_LAYOUT_OUT = $(D30)/checks_layout
 D30_FINAL_TOP = $(D30_WORK)/l2_data_tile/final
@@ -284,8 +285,36 @@ d30_l2_clk_phase_case:
 	echo "FAIL  the cross-derated check passed a run without the fast phase"; exit 1; fi; \
 	grep '^FAIL' $$case/cut.txt | sed 's/^/    /'; echo "pass  the checks fail without the fast phase, as they must"
 
+# scan enable gate
+# scan_en must reach only its test_mode gate, and the gate every chained scan flop of the top
+# and every partition's scan_en pin. The case moves one ring node flop's enable to the port net
+# and must fail on both counts.
+D30_GATE_OUT = $(D30_LAYOUT_OUT)/scan_enable_gate
+D30_GATE_SESSION = PREVIOUS=$(D30_FINAL_TOP)/$(D30_TILE).odb GATE=u_scan_enable_gate.u_cell
+
+d30_scan_enable_gate: SHELL := /bin/bash
+d30_scan_enable_gate:
+	@$(call d30_inputs,$(D30_FINAL_TOP)/$(D30_TILE).odb)
+	@mkdir -p $(D30_GATE_OUT)
+	@( $(D30_GATE_SESSION) $(call layout_check,deriv30/scan_enable_gate.tcl) ) > $(D30_GATE_OUT)/check.log 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING' $(D30_GATE_OUT)/check.log; \
+	[ $$status -eq 0 ] && grep -qx 'scan enable gate: pass' $(D30_GATE_OUT)/check.log
+
+d30_scan_enable_gate_case: SHELL := /bin/bash
+d30_scan_enable_gate_case:
+	@$(call d30_inputs,$(D30_FINAL_TOP)/$(D30_TILE).odb)
+	@mkdir -p $(D30_GATE_OUT)
+	@if ( $(D30_GATE_SESSION) CASE=deriv30/scan_enable_gate_case.tcl $(call layout_check,deriv30/scan_enable_gate.tcl) ) \
+	> $(D30_GATE_OUT)/case.log 2>&1; then echo "FAIL  the scan enable check passed a flop on the port net"; exit 1; fi
+	@grep -q '^FAIL  scan_en reaches 2 pins' $(D30_GATE_OUT)/case.log \
+	&& grep -q '^FAIL  [0-9]* of [0-9]* chained scan flops take the gated enable' $(D30_GATE_OUT)/case.log \
+	|| { cat $(D30_GATE_OUT)/case.log; echo "FAIL  the scan enable check failed, but not on the moved flop"; exit 1; }
+	@grep '^FAIL' $(D30_GATE_OUT)/case.log | sed 's/^/    /'
+	@echo "the scan enable check failed on the flop moved to the port net, as it must"
+
 # every check above with its case
 D30_LAYOUT_STEPS = \
+	"scan enable gate|$(MAKE) --no-print-directory d30_scan_enable_gate d30_scan_enable_gate_case" \
 	"spare reach|$(MAKE) --no-print-directory d30_spare_reach d30_spare_reach_case" \
 	"scan flush|$(MAKE) --no-print-directory d30_scan_flush d30_scan_flush_cases" \
 	"scan capture|$(MAKE) --no-print-directory d30_final_scan_capture" \

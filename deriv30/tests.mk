@@ -1,7 +1,8 @@
 # Tests of the 1,024-row derivative on its RTL, at 8.696 ns
 
 .PHONY: d30_tests d30_ci d30_bench d30_bank d30_error_row d30_rate_restart d30_rate_switch_stop \
-	d30_restart_sweep d30_reset_x d30_scan_capture d30_fail_log_case d30_rows_512_case
+	d30_restart_sweep d30_reset_x d30_scan_capture d30_fail_log_case d30_rows_512_case \
+	d30_reset_crossings d30_reset_crossings_case d30_mend_cases
 
 D30_TESTS := $(D30)/tests
 D30_PRINTED := 8.696
@@ -47,8 +48,9 @@ d30_seconds = $$(( $$(date +%s) - start ))
 # hold the latency and l2_clk phase limits and print the lines that show its own checks ran.
 D30_BENCH := $(D30_TESTS)/bench
 D30_BENCH_RUNS := workload ecc march bist_takeover core_reset ring_reset ring_reset_packet reset_random \
-	rate_switch safe registers capture pll_restart switch_stop error_row
-D30_BENCH_SHORT := workload march bist_takeover core_reset ring_reset_packet rate_switch safe error_row
+	rate_switch safe registers capture pll_restart switch_stop error_row scan_en_mission ring_reset_cut
+D30_BENCH_SHORT := workload march bist_takeover core_reset ring_reset_packet rate_switch safe error_row \
+	scan_en_mission ring_reset_cut
 D30_LINE_workload := ^FIGURE tile_gbps [0-9]
 D30_LINE_ecc := ^[0-9]+ reads answered \([1-9][0-9]* corrected, [1-9][0-9]* uncorrectable\)
 D30_LINE_march := ^fail log: [1-9][0-9]* entries at their rows and elements, [1-9][0-9]* of them with row bit 9 set
@@ -60,6 +62,8 @@ D30_LINE_safe := ^runs of a few cycles between stops: [1-9][0-9]* PLL starts, 0 
 D30_LINE_pll_restart := ^runs of a few cycles between stops: [1-9][0-9]* PLL starts, 0 errors
 D30_LINE_switch_stop := ^switch stops: [1-9][0-9]* stops, [1-9][0-9]* restarts, 0 errors
 D30_LINE_error_row := ^clears at pll_clk: [0-9]
+D30_LINE_scan_en_mission := ^scan_en held at 1 in mission use: bank 0 MISR [0-9a-f]+ read twice, 2 log entries
+D30_LINE_ring_reset_cut := ^ring reset held 640 ns after a read: 16 rounds, [1-9][0-9]* reads cut before their answer, 16 answers exact
 
 # verdict of one run: $(call d30_tile_verdict,FOLDER,RUN)
 d30_tile_verdict = log=$(1)/$(2).log; problem=""; \
@@ -440,6 +444,55 @@ d30_rows_512_case: d30_source
 	echo "pass  the 512-row RTL of 2.1.1 fails the derivative's March run, as it must:"; \
 	grep -m 2 ' ERROR ' $$log | sed 's/^ */        /'
 
+# The mended faults put back
+# scan_en wired to the partitions and the clock controller past its gate, and the response
+# holding registers cleared by the ring reset again: each new run must fail on its fault.
+D30_MEND := $(D30_TESTS)/mend_cases
+D30_MEND_CASES := scan_en_mission:deriv30/mend_case_scan_en.sed ring_reset_cut:deriv30/mend_case_holding_reset.sed
+
+d30_mend_cases: SHELL := /bin/bash
+d30_mend_cases: d30_source
+	@failed=0; for entry in $(D30_MEND_CASES); do run=$${entry%%:*}; script=$${entry#*:}; folder=$(D30_MEND)/$$run; \
+	rm -rf $$folder && mkdir -p $$folder/src && cp -r $(D30_SRC)/rtl $(D30_SRC)/model $(D30_SRC)/tb $$folder/src/; \
+	for file in $(D30_TILE) ring_node; do sed -f $$script $(D30_SRC)/rtl/top/$$file.sv > $$folder/src/rtl/top/$$file.sv; done; \
+	if diff -q -r $(D30_SRC)/rtl $$folder/src/rtl > /dev/null; then echo "FAIL  $$script changed nothing"; failed=1; continue; fi; \
+	$(call d30_files,$$folder/files.f,$(call d30_rtl,$$folder),,$$folder); \
+	if $(call simulate_four_state,$$folder/files.f,$(BENCH_TOP),$$folder/$$run.log,+test=$$run); then \
+	echo "FAIL  $$run passed with $$script"; failed=1; \
+	elif grep -q '^BENCH FAIL' $$folder/$$run.log; then echo "pass  $$run failed with $$script, as it must"; \
+	grep -m 2 ' ERROR ' $$folder/$$run.log | sed 's/^ */        /'; \
+	else echo "FAIL  $$run stopped with $$script, but not on its checks (log $$folder/$$run.log)"; failed=1; fi; done; \
+	[ $$failed -eq 0 ]
+
+# reset-domain crossings
+# No register may sample, on its own clock, a register of another reset that clears
+# asynchronously, but for the listed rate mux pairs. The case asserts the core registers'
+# reset asynchronously again, and the core registers that the partitions sample must show.
+D30_RDC := $(D30_TESTS)/reset_crossings
+D30_RDC_CHECK = python3 scripts/reset_crossings.py --top $(D30_TILE) \
+	--macro RM_IHPSG13_1P_1024x64_c2_bm_bist --macro RM_IHPSG13_1P_1024x32_c2_bm_bist --allow deriv30/reset_crossings.allow
+
+d30_reset_crossings: SHELL := /bin/bash
+d30_reset_crossings: d30_source
+	@mkdir -p $(D30_RDC)
+	@$(D30_RDC_CHECK) $(D30_SRC) > $(D30_RDC)/check.log 2>&1; status=$$?; \
+	sed -n '/^Crossings/,$$p' $(D30_RDC)/check.log | cut -c1-160; \
+	if [ $$status -eq 0 ]; then echo "d30_reset_crossings: pass"; else echo "d30_reset_crossings: FAIL (status $$status)"; exit 1; fi
+
+d30_reset_crossings_case: SHELL := /bin/bash
+d30_reset_crossings_case: d30_source
+	@rm -rf $(D30_RDC)/case && mkdir -p $(D30_RDC)/case && cp -r $(D30_SRC)/rtl $(D30_RDC)/case/
+	@sed -f deriv30/reset_crossings_case.sed $(D30_SRC)/rtl/top/$(D30_TILE).sv > $(D30_RDC)/case/rtl/top/$(D30_TILE).sv
+	@grep -B1 ') u_core_reset_sync' $(D30_RDC)/case/rtl/top/$(D30_TILE).sv | grep -q "1'b1" \
+	|| { echo "FAIL  the case did not make the core reset asynchronous"; exit 1; }
+	@if $(D30_RDC_CHECK) $(D30_RDC)/case > $(D30_RDC)/case.log 2>&1; then \
+	echo "FAIL  the crossing check passed an asynchronous core reset"; exit 1; fi
+	@grep -q '^  u_registers\.inject_load .* -> u_bank0\.' $(D30_RDC)/case.log \
+	&& grep -q '^  u_march_sequencer\.bist_start .* -> u_bank3\.' $(D30_RDC)/case.log \
+	|| { tail -20 $(D30_RDC)/case.log; echo "FAIL  the crossing check failed, but not on the core registers"; exit 1; }
+	@tail -1 $(D30_RDC)/case.log | sed 's/^/    /'
+	@echo "the crossing check failed on the asynchronous core reset, as it must"
+
 # Steps of a set: every step runs, and the target fails if any failed.
 # $(call d30_steps,OUT,STEPS)
 d30_steps = mkdir -p $(1); passed=0; failed=0; \
@@ -460,7 +513,8 @@ D30_CI_STEPS := \
 	"tile bench, short runs|$(D30_MAKE) d30_bench_short D30_JOBS=4" \
 	"partition bench|$(D30_MAKE) d30_bank D30_BANK_SEEDS=1" \
 	"rate mux restarts|$(D30_MAKE) d30_rate_restart" \
-	"fail log row case|$(D30_MAKE) d30_fail_log_case"
+	"fail log row case|$(D30_MAKE) d30_fail_log_case" \
+	"reset crossings|$(D30_MAKE) d30_reset_crossings d30_reset_crossings_case"
 
 D30_TEST_STEPS := \
 	"derivative sources|$(D30_MAKE) d30_source" \
@@ -473,7 +527,9 @@ D30_TEST_STEPS := \
 	"four-state reset|$(D30_MAKE) d30_reset_x" \
 	"scan capture|$(D30_MAKE) d30_scan_capture" \
 	"fail log row case|$(D30_MAKE) d30_fail_log_case" \
-	"512-row case|$(D30_MAKE) d30_rows_512_case"
+	"512-row case|$(D30_MAKE) d30_rows_512_case" \
+	"mended faults put back|$(D30_MAKE) d30_mend_cases" \
+	"reset crossings|$(D30_MAKE) d30_reset_crossings d30_reset_crossings_case"
 
 d30_ci: SHELL := /bin/bash
 d30_ci:

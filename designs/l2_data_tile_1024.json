@@ -11,6 +11,7 @@
     "build/d30/src/rtl/cells/clock_mux.sv",
     "build/d30/src/rtl/cells/clock_or2.sv",
     "build/d30/src/rtl/cells/reset_sync.sv",
+    "build/d30/src/rtl/cells/scan_and2.sv",
     "build/d30/src/rtl/cells/scan_buf.sv",
     "build/d30/src/rtl/cells/sram_1024x32.sv",
     "build/d30/src/rtl/cells/sram_1024x64.sv",
