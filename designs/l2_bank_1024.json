@@ -40,6 +40,7 @@
   "bench": {
     "top": "tb_l2_data_tile",
     "files": [
+      "build/d30/src/rtl/cells/scan_and2.sv",
       "build/d30/src/rtl/top/clock_control.sv",
       "build/d30/src/rtl/top/clock_registers.sv",
       "build/d30/src/rtl/top/l2_data_tile_1024.sv",

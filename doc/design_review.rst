@@ -678,3 +678,70 @@ release run of 3.0 has not yet been made.
        the reset shares at most 3.584 ns (top) and 1.726 ns (partition),
        whole at most 5.213 ns, with its case; run record *Stop latch of the
        derivative* for the capture pulses.
+
+Cases of the reset and scan enable mend
+---------------------------------------
+
+These faults were found in the interface's rules after 1.2, 2.1.1 and the
+derivative's layout, by reading the RTL against the interface and tracing
+the cases below in the RTL. They hold in every build, because the builds
+share the top's ring node, reset synchronizers and scan wiring. The fixes
+are in the plan, sections *Resets*, *Ring node and FIFO depth* and *Scan*.
+The right column names the test or run for the derivative. The same
+changes are made by an ECO on the tops of 1.2 and 2.1.1 (releases 1.3 and
+2.1.2), with the same tests on their sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - case
+     - failing case
+     - fix
+     - test or run
+   * - R36
+     - With ``test_mode`` 0 and ``scan_en`` held at 1, every clock gate of
+       the partitions is open, so the MISR folds in every cycle and every
+       filled fail-log entry loads again. The chains of both levels take
+       the same net, so every scan flop shifts in mission use.
+     - One AND gate with ``test_mode`` in the top drives the clock
+       controller, the partitions' ``scan_en`` pins and every scan flop of
+       the top.
+     - Bench run ``scan_en_mission`` (MISR read twice, ``LOG[0]`` and
+       ``LOG[1]`` with another row on the port), failing with the gate
+       bypassed (``make d30_mend_cases``); ``make d30_scan_enable_gate`` on
+       the final top, with its case.
+   * - R37
+     - A ring reset that falls just after a read's last byte lets the
+       response FIFO unload the cut response's header and sequence byte
+       into registers held at 0. Its data then completes a response with
+       sequence 0, which answers the next read when that one also has
+       sequence 0 (the sixth of 16 rounds in the interface's case).
+     - The ring node's response holding registers have no reset, so they
+       take every byte that leaves the FIFO and a cut response keeps its
+       own sequence number.
+     - Bench run ``ring_reset_cut`` (16 rounds, every answer exact),
+       failing with the reset put back on those registers
+       (``make d30_mend_cases``).
+   * - R38
+     - The ring reset cleared the ring node's packet registers
+       asynchronously while the request FIFO's staging, cleared only by the
+       core reset, sampled them: a write could reach the core with some
+       bits cleared. A core reset cleared the FIFOs' ring side while the
+       node's answer logic sampled it: a request could lose its answer.
+     - The ring reset and the ring side's copy of the core reset are
+       asserted at a ``ring_clk`` edge. A synchronizer of its own clears
+       the ring node's output register at once.
+     - ``make d30_reset_crossings``: no crossing but the two listed rate
+       mux pairs; 175 before the mend. Its case makes the core reset
+       asynchronous again and fails.
+   * - R39
+     - Found by the crossing check: the partitions, reset at a clock edge,
+       sample the core registers (BIST commands, ``INJECT``, ``CFG``
+       address and clears), which the core reset cleared asynchronously. A
+       write accepted in the reset's first edges could store a misplaced
+       injected error.
+     - The core reset is asserted at a clock edge too, two flops after the
+       pin, as the partitions' copy always was.
+     - ``make d30_reset_crossings`` and its case (110 crossings with the
+       core reset asynchronous).
