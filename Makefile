@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/runt_sim.mk
 include tools/scan.mk
+include tools/reset_crossings.mk
 include scripts/handoff.mk
 include scripts/exceptions.mk
 

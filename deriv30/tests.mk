@@ -466,26 +466,30 @@ d30_mend_cases: d30_source
 
 # reset-domain crossings
 # No register may sample, on its own clock, a register of another reset that clears
-# asynchronously, but for the listed rate mux pairs. The case asserts the core registers'
-# reset asynchronously again, and the core registers that the partitions sample must show.
+# asynchronously, but for the listed rate mux pairs. The check reads a flat netlist of generic
+# gates that synthesis makes from the RTL. The case asserts the core registers' reset
+# asynchronously again, and the core registers that the partitions sample must show.
 D30_RDC := $(D30_TESTS)/reset_crossings
-D30_RDC_CHECK = python3 scripts/reset_crossings.py --top $(D30_TILE) \
-	--macro RM_IHPSG13_1P_1024x64_c2_bm_bist --macro RM_IHPSG13_1P_1024x32_c2_bm_bist --allow deriv30/reset_crossings.allow
+D30_RDC_MACROS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist
+D30_RDC_CHECK = python3 scripts/reset_crossings.py --top $(D30_TILE) $(addprefix --macro ,$(D30_RDC_MACROS)) \
+	--allow deriv30/reset_crossings.allow
 
 d30_reset_crossings: SHELL := /bin/bash
 d30_reset_crossings: d30_source
 	@mkdir -p $(D30_RDC)
-	@$(D30_RDC_CHECK) $(D30_SRC) > $(D30_RDC)/check.log 2>&1; status=$$?; \
+	@$(call reset_netlist,$(D30_TILE),$(D30_RDC)/netlist,$(D30_RTL),$(D30_RDC_MACROS))
+	@$(D30_RDC_CHECK) $(D30_RDC)/netlist > $(D30_RDC)/check.log 2>&1; status=$$?; \
 	sed -n '/^Crossings/,$$p' $(D30_RDC)/check.log | cut -c1-160; \
 	if [ $$status -eq 0 ]; then echo "d30_reset_crossings: pass"; else echo "d30_reset_crossings: FAIL (status $$status)"; exit 1; fi
 
 d30_reset_crossings_case: SHELL := /bin/bash
 d30_reset_crossings_case: d30_source
-	@rm -rf $(D30_RDC)/case && mkdir -p $(D30_RDC)/case && cp -r $(D30_SRC)/rtl $(D30_RDC)/case/
-	@sed -f deriv30/reset_crossings_case.sed $(D30_SRC)/rtl/top/$(D30_TILE).sv > $(D30_RDC)/case/rtl/top/$(D30_TILE).sv
-	@grep -B1 ') u_core_reset_sync' $(D30_RDC)/case/rtl/top/$(D30_TILE).sv | grep -q "1'b1" \
+	@rm -rf $(D30_RDC)/case && mkdir -p $(D30_RDC)/case/src && cp -r $(D30_SRC)/rtl $(D30_RDC)/case/src/
+	@sed -f deriv30/reset_crossings_case.sed $(D30_SRC)/rtl/top/$(D30_TILE).sv > $(D30_RDC)/case/src/rtl/top/$(D30_TILE).sv
+	@grep -B1 ') u_core_reset_sync' $(D30_RDC)/case/src/rtl/top/$(D30_TILE).sv | grep -q "1'b1" \
 	|| { echo "FAIL  the case did not make the core reset asynchronous"; exit 1; }
-	@if $(D30_RDC_CHECK) $(D30_RDC)/case > $(D30_RDC)/case.log 2>&1; then \
+	@$(call reset_netlist,$(D30_TILE),$(D30_RDC)/case/netlist,$(call d30_rtl,$(D30_RDC)/case),$(D30_RDC_MACROS))
+	@if $(D30_RDC_CHECK) $(D30_RDC)/case/netlist > $(D30_RDC)/case.log 2>&1; then \
 	echo "FAIL  the crossing check passed an asynchronous core reset"; exit 1; fi
 	@grep -q '^  u_registers\.inject_load .* -> u_bank0\.' $(D30_RDC)/case.log \
 	&& grep -q '^  u_march_sequencer\.bist_start .* -> u_bank3\.' $(D30_RDC)/case.log \

@@ -733,8 +733,8 @@ changes are made by an ECO on the tops of 1.2 and 2.1.1 (releases 1.3 and
        asserted at a ``ring_clk`` edge. A synchronizer of its own clears
        the ring node's output register at once.
      - ``make d30_reset_crossings``: no crossing but the two listed rate
-       mux pairs; 175 before the mend. Its case makes the core reset
-       asynchronous again and fails.
+       mux pairs; 151 more on 2.1.1's sources, which have the derivative's
+       top. Its case makes the core reset asynchronous again and fails.
    * - R39
      - Found by the crossing check: the partitions, reset at a clock edge,
        sample the core registers (BIST commands, ``INJECT``, ``CFG``

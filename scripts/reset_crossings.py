@@ -1,32 +1,26 @@
 #!/usr/bin/env python3
 """Reset-domain crossings of the tile's top level in its RTL
 
-Lists every register, latch, memory, clock gate or macro input that samples, on a clock it
-shares and through logic alone, a register whose reset is another one, asserted
-asynchronously. Allowlist lines read SOURCE_PATTERN SINK_PATTERN reason. Exit status 0 when
-every crossing is allowed, 1 when one is not, 2 when the check cannot run.
+Lists every register, latch, clock gate or macro input that samples, on a clock it shares and
+through logic alone, a register whose reset is another one, asserted asynchronously. Reads the
+flat netlist of generic gates that tools/reset_crossings.mk makes from the RTL (netlist.json,
+with scopes.txt and libraries.txt beside it). Allowlist lines read SOURCE_PATTERN SINK_PATTERN
+reason. Exit status 0 when every crossing is allowed, 1 when one is not, 2 when the check
+cannot run.
 """
 
 import argparse
 import fnmatch
 import json
-import os
 import re
-import shutil
-import subprocess
 import sys
-import tempfile
 import time
 import traceback
 from pathlib import Path
 
 TOP = ""
-RTL_FOLDERS = ("rtl/cells", "rtl/bank", "rtl/top")
-MACROS = ()
-CORNER = "typ_1p20V_25C"
 MISSION = {"test_mode": 0, "scan_en": 0}
 RESET_SYNCHRONIZER = "reset_sync"
-YOSYS_TIMEOUT = 900
 
 EMPTY = frozenset()
 
@@ -236,20 +230,66 @@ def read_liberty(paths):
 
 # Netlist
 
-BITWISE = {"$not", "$pos", "$buf", "$and", "$or", "$xor", "$xnor"}
-REDUCING = {"$logic_not", "$logic_and", "$logic_or", "$reduce_and", "$reduce_or", "$reduce_bool",
-            "$reduce_xor", "$reduce_xnor", "$eq", "$ne", "$eqx", "$nex", "$lt", "$le", "$gt", "$ge"}
-WORD = {"$add", "$sub", "$mul", "$div", "$mod", "$divfloor", "$modfloor", "$pow", "$neg", "$shl", "$shr",
-        "$sshl", "$sshr", "$shift", "$shiftx", "$bmux", "$demux", "$lut", "$sop", "$tribuf"}
-SELECTING = {"$mux", "$pmux", "$bwmux"}
-FLOPS = {"$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$sdff", "$sdffe", "$sdffce",
-         "$dffsr", "$dffsre", "$dlatch", "$adlatch", "$dlatchsr"}
-IGNORED = {"$scopeinfo", "$meminit", "$meminit_v2", "$print", "$check", "$assert", "$assume",
-           "$cover", "$live", "$fair", "$specify2", "$specify3", "$specrule"}
+# One-bit cells of the generic netlist, described as Liberty describes the kit's cells
+GENERIC_GATES = {
+    "$_BUF_": "A", "$_NOT_": "!A", "$_AND_": "A&B", "$_NAND_": "!(A&B)", "$_OR_": "A|B",
+    "$_NOR_": "!(A|B)", "$_XOR_": "A^B", "$_XNOR_": "!(A^B)", "$_ANDNOT_": "A&!B", "$_ORNOT_": "A|!B",
+    "$_MUX_": "(A&!S)|(B&S)", "$_NMUX_": "!((A&!S)|(B&S))", "$_AOI3_": "!((A&B)|C)",
+    "$_OAI3_": "!((A|B)&C)", "$_AOI4_": "!((A&B)|(C&D))", "$_OAI4_": "!((A|B)&(C|D))",
+    "$_MUX4_": "(A&!S&!T)|(B&S&!T)|(C&!S&T)|(D&S&T)",
+}
+GENERIC_STORAGE = re.compile(r"\$_(DFF|DFFE|SDFF|SDFFE|SDFFCE|DFFSR|DFFSRE|ALDFF|ALDFFE|DLATCH|DLATCHSR)_([NP01]+)_")
+
+
+def generic_cell(kind):
+    """Liberty view of a generic gate or flip-flop, or None for a type not handled here."""
+    group = {"name": "cell", "argument": kind, "attributes": {}, "children": []}
+
+    def add(name, direction, **attributes):
+        group["children"].append({"name": "pin", "argument": name, "children": [],
+                                  "attributes": {"direction": direction, **attributes}})
+
+    if kind in GENERIC_GATES:
+        function = GENERIC_GATES[kind]
+        for pin in sorted(function_inputs(parse_function(function))):
+            add(pin, "input")
+        add("Y", "output", function=function)
+        return LibertyCell(group)
+    match = GENERIC_STORAGE.fullmatch(kind)
+    if not match:
+        return None
+    family, polarities = match.groups()
+
+    # Polarity letters: clock or enable first, then set and reset or the asynchronous load.
+    controls = {}
+    if family in ("DFFSR", "DFFSRE", "DLATCHSR"):
+        controls = {"preset": ("S", polarities[1]), "clear": ("R", polarities[2])}
+    elif family in ("ALDFF", "ALDFFE"):
+        controls = {"preset": ("L", polarities[1])}
+    elif family in ("DFF", "DFFE", "DLATCH") and len(polarities) >= 3:
+        controls = {"clear": ("R", polarities[1])}
+    latch = family.startswith("DLATCH")
+    clock = "E" if latch else "C"
+    inputs = [clock, "D"] + [pin for pin, _ in controls.values()]
+    if not latch and family.endswith("E"):
+        inputs.append("E")
+    if family.startswith("SDFF"):
+        inputs.append("R")
+    if family.startswith("ALDFF"):
+        inputs.append("AD")
+    for pin in inputs:
+        add(pin, "input")
+    add("Q", "output")
+    attributes = {"enable" if latch else "clocked_on": clock}
+    for control, (pin, polarity) in controls.items():
+        attributes[control] = pin if polarity == "P" else f"!{pin}"
+    group["children"].append({"name": "latch" if latch else "ff", "argument": "IQ,IQN",
+                              "attributes": attributes, "children": []})
+    return LibertyCell(group)
 
 
 class Element:
-    """A register, latch, clock gate, memory or macro: anything that holds state at a clock."""
+    """A register bit, latch, clock gate or macro: anything that holds state at a clock."""
 
     def __init__(self, name, module, kind):
         self.name = name
@@ -257,7 +297,7 @@ class Element:
         self.kind = kind
         self.clocks = []
         self.data = []
-        self.resets = []
+        self.control = []
         self.outputs = []
         self.domain = EMPTY
         self.reset_roots = None
@@ -275,54 +315,38 @@ def signal_value(bit):
     return None
 
 
-def parameter(cell, name, default=0):
-    value = cell["parameters"].get(name)
-    if value is None:
-        return default
-    if isinstance(value, int):
-        return value
-    if re.fullmatch(r"[01]+", value):
-        return int(value, 2)
-    raise CheckError(f"parameter {name} = {value!r} not understood")
-
-
 class Netlist:
-    def __init__(self, module, liberty):
+    def __init__(self, module, liberty, scopes):
         self.liberty = liberty
         self.cells = module["cells"]
         self.ports = module["ports"]
+        self.scopes = scopes
         self.values = {}
         self.driver = {}
         self.readers = {}
         self.elements = []
         self.names = {}
-        self.scopes = {}
         self.combinational = []
         for name, net in module["netnames"].items():
-            if net.get("hide_name"):
+            if re.fullmatch(r"(?:.*\.)?_\d+_", name):
                 continue
             for bit in net["bits"]:
                 if isinstance(bit, int):
                     self.names.setdefault(bit, []).append(name)
-        for name, cell in self.cells.items():
-            if cell["type"] == "$scopeinfo":
-                scope = cell["attributes"].get("hdlname", name).replace(" ", ".")
-                self.scopes[scope] = cell["attributes"].get("module", "").split("$")[0]
         self.build()
 
     # Names
 
-    def hierarchical_name(self, cell_name, cell):
-        match = re.fullmatch(r"(?:\$flatten\\(.*)\.)?\$driver\$(.*)", cell_name)
-        if match:
-            scope = (match.group(1) or "").replace("\\", "")
-            return f"{scope}.{match.group(2)}" if scope else match.group(2)
-        if "hdlname" in cell["attributes"]:
-            return cell["attributes"]["hdlname"].replace(" ", ".")
-        candidates = [name for bit in self.output_bits(cell) for name in self.names.get(bit, [])]
-        if candidates:
-            return max(candidates, key=lambda name: (name.count("."), -len(name)))
-        return cell_name.lstrip("\\")
+    def element_name(self, cell_name, cell):
+        """A flip-flop is named after its register bit (q[3]$_DFF_PP0_); the bit index is dropped."""
+        kind = cell["type"]
+        if not kind.startswith("$_"):
+            return cell_name
+        if cell_name.endswith(kind):
+            name = cell_name[:-len(kind)]
+        else:
+            name = self.bit_name(cell["connections"]["Q"][0])
+        return re.sub(r"(\[\d+\])+$", "", name)
 
     def module_of(self, name):
         scope = name
@@ -331,10 +355,6 @@ class Netlist:
             if scope in self.scopes:
                 return self.scopes[scope]
         return TOP
-
-    def output_bits(self, cell):
-        return [bit for port, bits in cell["connections"].items()
-                if cell["port_directions"].get(port) == "output" for bit in bits if isinstance(bit, int)]
 
     # Structure
 
@@ -362,70 +382,12 @@ class Netlist:
                 raise CheckError(f"case analysis input {name} is not an input of {TOP}")
             for bit in self.ports[name]["bits"]:
                 self.values[bit] = value
-
-        memories = {}
         for cell_name, cell in sorted(self.cells.items()):
-            kind = cell["type"]
-            connections = cell["connections"]
-            if kind in IGNORED:
-                continue
-            if kind in FLOPS:
-                latch = "latch" in kind
-                element = self.new_element(self.hierarchical_name(cell_name, cell),
-                                           "latch" if latch else "register")
-                clock = "EN" if latch else "CLK"
-                element.clocks = list(connections[clock])
-                data_ports = ["D", "SRST"] + ([] if latch else ["EN"])
-                element.data = [bit for port in data_ports for bit in connections.get(port, [])]
-                for port, polarity in (("ARST", "ARST_POLARITY"), ("ALOAD", "ALOAD_POLARITY"),
-                                       ("SET", "SET_POLARITY"), ("CLR", "CLR_POLARITY")):
-                    for bit in connections.get(port, []):
-                        element.resets.append((bit, parameter(cell, polarity, 1)))
-                element.outputs = list(connections["Q"])
-                for bit in element.outputs:
-                    self.drive(bit, ("element", element))
-            elif kind == "$memwr_v2":
-                memory = cell["parameters"]["MEMID"].lstrip("\\")
-                if memory not in memories:
-                    memories[memory] = self.new_element(memory, "memory")
-                element = memories[memory]
-                if not parameter(cell, "CLK_ENABLE"):
-                    raise CheckError(f"memory {memory} has an unclocked write port")
-                element.clocks += connections["CLK"]
-                element.data += connections["ADDR"] + connections["DATA"] + connections["EN"]
-            elif kind == "$memrd_v2":
-                memory = cell["parameters"]["MEMID"].lstrip("\\")
-                if memory not in memories:
-                    memories[memory] = self.new_element(memory, "memory")
-                if parameter(cell, "CLK_ENABLE"):
-                    port_name = cell_name.replace("\\", "")
-                    element = self.new_element(f"{memory}.{port_name}", "register")
-                    element.clocks = list(connections["CLK"])
-                    element.data = connections["ADDR"] + connections["EN"] + connections["SRST"]
-                    element.resets = [(bit, 1) for bit in connections["ARST"]]
-                    element.outputs = list(connections["DATA"])
-                    for bit in element.outputs:
-                        self.drive(bit, ("element", element))
-                else:
-                    for bit in connections["DATA"]:
-                        self.drive(bit, ("memory", memories[memory], cell_name))
-                    self.add_combinational(cell_name, cell)
-            elif kind.startswith("$"):
-                if kind not in BITWISE | REDUCING | WORD | SELECTING:
-                    raise CheckError(f"cell {cell_name} of type {kind} not understood")
-                self.add_combinational(cell_name, cell)
-                for port in cell["connections"]:
-                    if cell["port_directions"].get(port) == "output":
-                        for position, bit in enumerate(connections[port]):
-                            self.drive(bit, ("cell", cell_name, port, position))
-            elif kind in self.liberty:
-                self.add_kit_cell(cell_name, cell, self.liberty[kind])
-            else:
-                raise CheckError(f"cell {cell_name} of type {kind} is neither a Yosys cell nor a kit cell")
-
-        for element in memories.values():
-            if not element.clocks:
-                raise CheckError(f"memory {element.name} has no write port")
+            library = self.liberty.get(cell["type"])
+            if library is None:
+                raise CheckError(f"cell {cell_name} of type {cell['type']} is neither a generic cell "
+                                 "nor a cell of the libraries")
+            self.add_cell(cell_name, cell, library)
 
     def add_combinational(self, cell_name, cell):
         self.combinational.append(cell_name)
@@ -435,20 +397,22 @@ class Netlist:
                     if isinstance(bit, int):
                         self.readers.setdefault(bit, set()).add(cell_name)
 
-    def add_kit_cell(self, cell_name, cell, library):
+    def add_cell(self, cell_name, cell, library):
         connections = cell["connections"]
-        for port, direction in cell["port_directions"].items():
+        for port in connections:
             if port not in library.pins:
                 raise CheckError(f"{cell_name}: pin {port} is not a pin of {library.name}")
-        name = self.hierarchical_name(cell_name, cell)
+            if port not in cell.get("port_directions", {}):
+                raise CheckError(f"{cell_name}: pin {port} has no direction")
         if library.kind == "combinational":
             self.add_combinational(cell_name, cell)
             for port in library.functions:
                 for position, bit in enumerate(connections.get(port, [])):
                     self.drive(bit, ("cell", cell_name, port, position))
             return
-        element = self.new_element(name, {"clock_gate": "clock gate", "ff": "register", "latch": "latch",
-                                          "macro": "macro"}[library.kind])
+        element = self.new_element(self.element_name(cell_name, cell),
+                                   {"clock_gate": "clock gate", "ff": "register", "latch": "latch",
+                                    "macro": "macro"}[library.kind])
         inputs = [port for port, direction in cell["port_directions"].items() if direction == "input"]
         element.clocks = [bit for port in sorted(library.clock_pins) for bit in connections.get(port, [])]
         element.data = [bit for port in inputs if port not in library.clock_pins
@@ -463,7 +427,7 @@ class Netlist:
         for port, direction in cell["port_directions"].items():
             if direction != "output":
                 continue
-            for bit in connections[port]:
+            for bit in connections.get(port, []):
                 element.outputs.append(bit)
                 if library.kind == "clock_gate":
                     self.drive(bit, ("gate", element, connections[next(iter(library.clock_pins))][0]))
@@ -486,144 +450,27 @@ class Netlist:
     def evaluate(self, cell_name):
         """Output bits of a combinational cell, each with its value and the inputs it depends on."""
         cell = self.cells[cell_name]
-        kind = cell["type"]
         connections = cell["connections"]
-        value = self.value
         results = []
-
-        def unknown(bits):
-            return [bit for bit in bits if isinstance(bit, int) and value(bit) is None]
-
-        if kind in self.liberty:
-            library = self.liberty[kind]
-            for port, node in library.functions.items():
-                for bit in connections.get(port, []):
-                    pins = sorted(function_inputs(node))
-                    known = {pin: value(connections[pin][0]) for pin in pins}
-                    free = [pin for pin in pins if known[pin] is None]
-                    outcomes = {}
-                    for assignment in range(1 << len(free)):
-                        trial = dict(known)
-                        for index, pin in enumerate(free):
-                            trial[pin] = (assignment >> index) & 1
-                        outcomes[assignment] = evaluate_function(node, trial)
-                    if len(set(outcomes.values())) == 1:
-                        results.append((bit, outcomes[0], []))
-                        continue
-                    relevant = [connections[pin][0] for index, pin in enumerate(free)
-                                if any(outcomes[assignment] != outcomes[assignment ^ (1 << index)]
-                                       for assignment in outcomes)]
-                    results.append((bit, None, relevant))
-            return results
-
-        if kind == "$memrd_v2":
-            address = unknown(connections["ADDR"])
-            return [(bit, None, address) for bit in connections["DATA"]]
-
-        outputs = connections["Y"]
-        width = len(outputs)
-
-        def extended(port):
-            bits = list(connections.get(port, []))
-            signed = parameter(cell, port + "_SIGNED") if port + "_SIGNED" in cell["parameters"] else 0
-            while len(bits) < width:
-                bits.append(bits[-1] if signed and bits else "0")
-            return bits
-
-        if kind in BITWISE:
-            a = extended("A")
-            b = extended("B") if "B" in connections else None
-            for position, bit in enumerate(outputs):
-                x = value(a[position])
-                if kind in ("$not", "$pos", "$buf"):
-                    result = None if x is None else (1 - x if kind == "$not" else x)
-                    results.append((bit, result, [] if result is not None else unknown([a[position]])))
+        for port, node in self.liberty[cell["type"]].functions.items():
+            for bit in connections.get(port, []):
+                pins = sorted(function_inputs(node))
+                known = {pin: self.value(connections[pin][0]) for pin in pins}
+                free = [pin for pin in pins if known[pin] is None]
+                outcomes = {}
+                for assignment in range(1 << len(free)):
+                    trial = dict(known)
+                    for index, pin in enumerate(free):
+                        trial[pin] = (assignment >> index) & 1
+                    outcomes[assignment] = evaluate_function(node, trial)
+                if len(set(outcomes.values())) == 1:
+                    results.append((bit, outcomes[0], []))
                     continue
-                y = value(b[position])
-                if kind == "$and":
-                    result = 0 if 0 in (x, y) else (1 if x == y == 1 else None)
-                elif kind == "$or":
-                    result = 1 if 1 in (x, y) else (0 if x == y == 0 else None)
-                else:
-                    result = None if None in (x, y) else (x ^ y if kind == "$xor" else 1 - (x ^ y))
-                results.append((bit, result, [] if result is not None else unknown([a[position], b[position]])))
-            return results
-
-        if kind == "$mux" or kind == "$bwmux":
-            a, b, select = connections["A"], connections["B"], connections["S"]
-            for position, bit in enumerate(outputs):
-                chooser = select[position] if kind == "$bwmux" else select[0]
-                s = value(chooser)
-                if s is not None:
-                    chosen = (b if s else a)[position]
-                    results.append((bit, value(chosen), unknown([chosen])))
-                else:
-                    x, y = value(a[position]), value(b[position])
-                    result = x if x is not None and x == y else None
-                    results.append((bit, result, [] if result is not None else
-                                    unknown([a[position], b[position], chooser])))
-            return results
-
-        if kind == "$pmux":
-            a, b, select = connections["A"], connections["B"], connections["S"]
-            states = [value(bit) for bit in select]
-            for position, bit in enumerate(outputs):
-                if None not in states and sum(states) <= 1:
-                    chosen = b[states.index(1) * width + position] if 1 in states else a[position]
-                    results.append((bit, value(chosen), unknown([chosen])))
-                else:
-                    candidates = [a[position]] + [b[case * width + position]
-                                                  for case, state in enumerate(states) if state != 0]
-                    results.append((bit, None, unknown(candidates + list(select))))
-            return results
-
-        inputs = [bit for port, bits in connections.items()
-                  if cell["port_directions"].get(port) == "input" for bit in bits]
-        if kind in REDUCING:
-            result = self.reduce(kind, connections)
-            first = outputs[0]
-            results.append((first, result, [] if result is not None else unknown(inputs)))
-            results += [(bit, 0, []) for bit in outputs[1:]]
-            return results
-        free = unknown(inputs)
-        return [(bit, None, free) for bit in outputs]
-
-    def reduce(self, kind, connections):
-        a = [self.value(bit) for bit in connections["A"]]
-        b = [self.value(bit) for bit in connections.get("B", [])]
-
-        def any_one(values):
-            return 1 if 1 in values else (0 if all(v == 0 for v in values) else None)
-
-        if kind in ("$reduce_or", "$reduce_bool"):
-            return any_one(a)
-        if kind == "$logic_not":
-            result = any_one(a)
-            return None if result is None else 1 - result
-        if kind == "$reduce_and":
-            return 0 if 0 in a else (1 if None not in a else None)
-        if kind in ("$reduce_xor", "$reduce_xnor"):
-            if None in a:
-                return None
-            parity = sum(a) & 1
-            return parity if kind == "$reduce_xor" else 1 - parity
-        if kind in ("$logic_and", "$logic_or"):
-            x, y = any_one(a), any_one(b)
-            if kind == "$logic_and":
-                return 0 if 0 in (x, y) else (1 if x == y == 1 else None)
-            return 1 if 1 in (x, y) else (0 if x == y == 0 else None)
-        if kind in ("$eq", "$ne", "$eqx", "$nex"):
-            width = max(len(a), len(b))
-            a += [0] * (width - len(a))
-            b += [0] * (width - len(b))
-            if any(x is not None and y is not None and x != y for x, y in zip(a, b)):
-                equal = 0
-            elif None in a or None in b:
-                return None
-            else:
-                equal = 1
-            return equal if kind in ("$eq", "$eqx") else 1 - equal
-        return None
+                relevant = [connections[pin][0] for index, pin in enumerate(free)
+                            if any(outcomes[assignment] != outcomes[assignment ^ (1 << index)]
+                                   for assignment in outcomes)]
+                results.append((bit, None, relevant))
+        return results
 
     def propagate(self):
         pending = list(self.combinational)
@@ -693,7 +540,7 @@ class Netlist:
             return (("port", driver[1]),), ()
         if driver[0] == "gate":
             return (), (driver[2],)
-        if driver[0] in ("element", "memory"):
+        if driver[0] == "element":
             return (("element", driver[1].index),), ()
         return (), self.children(bit)
 
@@ -724,7 +571,7 @@ class Netlist:
             path.append((bit, level))
         return bit, level, path
 
-    def label(self, path):
+    def label(self, path, memo):
         """The name with the fewest hierarchy levels on a reset path, nearest the pin, and its level."""
         best = None
         for distance, (bit, level) in enumerate(path):
@@ -733,7 +580,12 @@ class Netlist:
                 if best is None or key < best:
                     best = key
         if best is None:
-            return self.bit_name(path[-1][0])
+            # Only gates on the path, whose nets have no names: name the reset by its sources.
+            bit, level = path[-1]
+            roots = self.closure([bit], self.root_step, memo)
+            sources = sorted(name if kind == "port" else self.elements[name].name for kind, name in roots)
+            more = f" and {len(sources) - 1} more" if len(sources) > 1 else ""
+            return f"logic of {sources[0]}{more}" + (" (high)" if level == 1 else "")
         return best[3] + (" (high)" if best[4] == 1 else "")
 
     # Analysis
@@ -749,8 +601,8 @@ class Netlist:
 
         reset_memo = {}
         for element in self.elements:
-            controls = [(bit, polarity) for bit, polarity in element.resets]
-            for node, pins in getattr(element, "control", []):
+            controls = []
+            for node, pins in element.control:
                 values = {pin: self.value(bit) for pin, bit in pins.items()}
                 state = evaluate_function(node, values)
                 if state is not None:
@@ -770,7 +622,7 @@ class Netlist:
                     continue
                 net, level, path = self.canonical(bit, polarity)
                 identity.append((net, level))
-                labels.append(self.label(path))
+                labels.append(self.label(path, reset_memo))
             if identity:
                 element.reset = frozenset(identity)
                 element.reset_label = " ".join(sorted(set(labels)))
@@ -812,9 +664,6 @@ class Netlist:
                 return (), ()
             if driver[0] == "element":
                 return ((driver[1].index,) if driver[1].index in candidates else ()), ()
-            if driver[0] == "memory":
-                leaves = (driver[1].index,) if driver[1].index in candidates else ()
-                return leaves, self.children(bit)
             return (), self.children(bit)
 
         memo = {}
@@ -834,55 +683,50 @@ class Netlist:
 
 # Running
 
-def run_yosys(tree, work):
-    yosys = shutil.which("yosys")
-    if yosys is None:
-        raise CheckError("yosys not found on PATH")
-    kit = os.environ.get("PDK_ROOT")
-    if not kit:
-        raise CheckError("PDK_ROOT is not set")
-    references = Path(kit) / "ihp-sg13g2" / "libs.ref"
-    liberty = [references / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CORNER}.lib"]
-    liberty += [references / "sg13g2_sram" / "lib" / f"{macro}_{CORNER}.lib" for macro in MACROS]
-    sources = []
-    for folder in RTL_FOLDERS:
-        files = sorted((tree / folder).glob("*.sv"))
-        if not files:
-            raise CheckError(f"no RTL in {tree / folder}")
-        sources += files
-    for path in liberty:
+def read_netlist(folder, macros):
+    """The top module of the netlist, the cells of its libraries and generic gates, and the module of each instance."""
+    paths = {name: folder / name for name in ("netlist.json", "scopes.txt", "libraries.txt")}
+    for path in paths.values():
+        if not path.is_file():
+            raise CheckError(f"missing {path}")
+    try:
+        design = json.loads(paths["netlist.json"].read_text())
+    except ValueError as error:
+        raise CheckError(f"{paths['netlist.json']} not readable: {error}")
+    modules = design.get("modules", {})
+    if TOP not in modules:
+        raise CheckError(f"{TOP} missing from {paths['netlist.json']}")
+    module = modules[TOP]
+
+    libraries = [Path(line.strip()) for line in paths["libraries.txt"].read_text().splitlines() if line.strip()]
+    for path in libraries:
         if not path.is_file():
             raise CheckError(f"missing Liberty file {path}")
+    cells = read_liberty(libraries)
+    for kind in {cell["type"] for cell in module["cells"].values()}:
+        if kind.startswith("$_"):
+            view = generic_cell(kind)
+            if view is None:
+                raise CheckError(f"generic cell type {kind} not understood")
+            cells[kind] = view
 
-    # The hierarchy is kept through elaboration so that flattening leaves a scope record with
-    # the module name of every instance, which the listing prints.
-    script = [f"read_liberty -lib {path}" for path in liberty]
-    script += [f"read_slang --threads 1 --keep-hierarchy --top {TOP} " + " ".join(str(path) for path in sources),
-               f"hierarchy -top {TOP}",
-               "proc",
-               "flatten",
-               "opt_clean",
-               f"write_json {work / 'netlist.json'}"]
-    (work / "netlist.ys").write_text("\n".join(script) + "\n")
-    log = work / "yosys.log"
-    try:
-        result = subprocess.run([yosys, "-q", "-l", str(log), "-s", str(work / "netlist.ys")],
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
-                                timeout=YOSYS_TIMEOUT)
-    except subprocess.TimeoutExpired:
-        raise CheckError(f"yosys did not finish within {YOSYS_TIMEOUT} s")
-    if result.returncode != 0:
-        lines = log.read_text(errors="replace").splitlines() if log.is_file() else []
-        errors = [line for line in lines if re.search(r"\berror\b", line, re.I)] or lines[-15:]
-        tail = "\n".join(errors[-15:] or result.stdout.strip().splitlines()[-15:])
-        raise CheckError(f"yosys failed with status {result.returncode}:\n{tail}")
-    try:
-        design = json.loads((work / "netlist.json").read_text())
-    except (OSError, ValueError) as error:
-        raise CheckError(f"netlist not readable: {error}")
-    if TOP not in design.get("modules", {}):
-        raise CheckError(f"{TOP} missing from the netlist")
-    return design["modules"][TOP], liberty
+    # Parameter variants of a module carry a suffix (reset_sync__34fe94c6).
+    scopes = {}
+    for number, line in enumerate(paths["scopes.txt"].read_text().splitlines(), 1):
+        fields = line.split()
+        if len(fields) != 2:
+            raise CheckError(f"{paths['scopes.txt']}:{number}: expected an instance and its module")
+        scopes[fields[0].replace("/", ".")] = re.sub(r"__[0-9a-f]+$", "", fields[1].split("$")[0])
+    if not scopes:
+        raise CheckError(f"{paths['scopes.txt']} lists no instance")
+
+    used = {cell["type"] for cell in module["cells"].values()}
+    for macro in macros:
+        if macro not in cells:
+            raise CheckError(f"macro {macro} is in none of the libraries of {paths['libraries.txt']}")
+        if macro not in used:
+            raise CheckError(f"macro {macro} is not instantiated in {TOP}")
+    return module, cells, scopes
 
 
 def read_allowlist(path):
@@ -910,27 +754,19 @@ def reset_text(element):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("tree", type=Path, help="source tree holding rtl/")
+    parser.add_argument("netlist", type=Path, help="folder holding netlist.json, scopes.txt and libraries.txt")
     parser.add_argument("--allow", type=Path, help="allowlist of accepted crossings")
-    parser.add_argument("--work", type=Path, help="folder kept for the Yosys script, log and netlist")
     parser.add_argument("--top", required=True, help="top module")
     parser.add_argument("--macro", action="append", required=True, help="SRAM macro of the kit, once for each")
     arguments = parser.parse_args()
-    global TOP, MACROS
+    global TOP
     TOP = arguments.top
-    MACROS = tuple(arguments.macro)
     started = time.monotonic()
 
     try:
         allowed = read_allowlist(arguments.allow) if arguments.allow else []
-        if arguments.work:
-            arguments.work.mkdir(parents=True, exist_ok=True)
-            work = arguments.work
-            module, liberty = run_yosys(arguments.tree.resolve(), work)
-        else:
-            with tempfile.TemporaryDirectory(prefix="reset_crossings.") as folder:
-                module, liberty = run_yosys(arguments.tree.resolve(), Path(folder))
-        netlist = Netlist(module, read_liberty(liberty))
+        module, cells, scopes = read_netlist(arguments.netlist, arguments.macro)
+        netlist = Netlist(module, cells, scopes)
         netlist.analyse()
         found = netlist.crossings()
     except (CheckError, OSError) as error:
@@ -947,20 +783,20 @@ def main():
         return 2
 
     case = " ".join(f"{name}={value}" for name, value in MISSION.items())
-    print(f"Reset-domain crossings of {TOP} in {arguments.tree}, with {case}")
+    print(f"Reset-domain crossings of {TOP} in {arguments.netlist}, with {case}")
     print()
 
-    # Reset inventory
+    # Reset inventory, by register rather than by bit
     print("Resets")
     inventory = {}
     for element in netlist.elements:
         if element.reset is None:
             continue
         key = (element.reset_label, element.asynchronous, "+".join(sorted(element.domain)))
-        inventory[key] = inventory.get(key, 0) + 1
-    for (label, asynchronous, domain), count in sorted(inventory.items()):
+        inventory.setdefault(key, set()).add(element.name)
+    for (label, asynchronous, domain), names in sorted(inventory.items()):
         assertion = "asynchronous" if asynchronous else "synchronous"
-        print(f"  {label:<40} {assertion:<13} {domain:<22} {count:>4} elements")
+        print(f"  {label:<40} {assertion:<13} {domain:<22} {len(names):>4} elements")
     print()
 
     # Crossings by register pair
@@ -1002,13 +838,14 @@ def main():
     for entry in allowed:
         if not entry["used"]:
             print(f"Allowlist line {entry['line']} matched no crossing: {entry['source']} {entry['sink']}")
-    unclocked = sum(1 for element in netlist.elements if not element.domain)
+    unclocked = {element.name for element in netlist.elements if not element.domain}
     if unclocked:
-        print(f"{unclocked} storage elements have a constant clock in this mode and were not checked")
-    held = sum(1 for element in netlist.elements if element.held)
+        print(f"{len(unclocked)} storage elements have a constant clock in this mode and were not checked")
+    held = {element.name for element in netlist.elements if element.held}
     if held:
-        print(f"{held} storage elements are held in reset in this mode")
-    print(f"{len(netlist.elements)} storage elements, {len(groups)} crossings, "
+        print(f"{len(held)} storage elements are held in reset in this mode")
+    names = {element.name for element in netlist.elements}
+    print(f"{len(names)} storage elements in {len(netlist.elements)} cells, {len(groups)} crossings, "
           f"{len(groups) - unlisted} allowed, {unlisted} not allowed "
           f"({time.monotonic() - started:.1f} s)")
     return 1 if unlisted else 0
