@@ -269,6 +269,7 @@ include eco/1.2/window.mk
 include eco/1.2/views.mk
 include eco/1.2/error_tests.mk
 include eco/1.2/release.mk
+include eco/1.3/release.mk
 include grade125/grade.mk
 include grade125/release.mk
 include grade125/start.mk
@@ -278,4 +279,5 @@ include grade21/release.mk
 include grade21/checks.mk
 include grade211/release.mk
 include grade211/runt_sim.mk
+include grade212/release.mk
 include deriv30/release.mk

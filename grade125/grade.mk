@@ -25,7 +25,7 @@ G125_PATCHES = $(sort $(wildcard grade125/*.patch)) $(if $(G125_EXTRA),$(sort $(
 G125_EXTRA_FLOW = $(if $(G125_EXTRA),$(sort $(wildcard $(G125_EXTRA)/*.tcl)))
 G125_FILES = $(G125_PATCHES) $(G125_EXTRA_FLOW) grade125/settings.tcl grade125/post_route.tcl
 # what the copy takes from this checkout besides the 1.2 sources
-G125_TREE := Makefile flow scripts tools tests eco grade125 grade21 grade211 deriv30
+G125_TREE := Makefile flow scripts tools tests eco grade125 grade21 grade211 grade212 deriv30
 
 # The copy's make: $(call g125_make,TARGETS AND VARIABLES)
 g125_make = $(MAKE) --no-print-directory -C $(G125_SRC) $(1)

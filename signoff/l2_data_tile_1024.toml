@@ -49,7 +49,7 @@ reason = "test-mode reset bypass: the reset ports act directly only while the cl
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
-reason = "released through a two-flop reset synchronizer in each domain. core_rst_n is asserted asynchronously into the top's core registers and at a clock edge into the partitions and the ring side of both ring FIFOs; ring_rst_n is asserted at a clock edge into the ring node and the clock registers, and asynchronously only into the ring node's output register, so that no register samples another reset domain's register while that one clears asynchronously"
+reason = "released through a two-flop reset synchronizer in each domain, and asserted at an edge of that domain's clock too, because registers of the other reset domains sample the registers that it clears. Only the ring node's output register takes ring_rst_n asynchronously, through a synchronizer of its own, and no register samples it"
 
 [[crossing]]
 scheme = "synchroniser"
