@@ -93,19 +93,19 @@ l2_data_tile,wire_length_um,1.22753e+06
 l2_data_tile_1024,bench_l2_clk_min_phase_ns,4.348
 l2_data_tile_1024,bench_read_latency_cycles,4
 l2_data_tile_1024,bench_tile_gbps,14.719
-l2_data_tile_1024,cell_area_um2,146959
+l2_data_tile_1024,cell_area_um2,143452
 l2_data_tile_1024,core_area_um2,2.26243e+07
 l2_data_tile_1024,die_area_um2,2.28285e+07
-l2_data_tile_1024,excepted_endpoints,5416
+l2_data_tile_1024,excepted_endpoints,5214
 l2_data_tile_1024,exceptions,40
-l2_data_tile_1024,hold_slack_ns,0.02551
+l2_data_tile_1024,hold_slack_ns,0.025072
 l2_data_tile_1024,max_delays_ns,8
 l2_data_tile_1024,period_ns,8.696
-l2_data_tile_1024,power_mw,142.557
-l2_data_tile_1024,setup_slack_ns,1.49072
-l2_data_tile_1024,synth_cells,4623
-l2_data_tile_1024,timed_endpoints,15376
-l2_data_tile_1024,wire_length_um,1.33284e+06
+l2_data_tile_1024,power_mw,142.013
+l2_data_tile_1024,setup_slack_ns,1.7309
+l2_data_tile_1024,synth_cells,4545
+l2_data_tile_1024,timed_endpoints,15182
+l2_data_tile_1024,wire_length_um,1.32105e+06
 l2_data_tile_125,bench_l2_clk_min_phase_ns,4
 l2_data_tile_125,bench_read_latency_cycles,4
 l2_data_tile_125,bench_tile_gbps,16
@@ -138,6 +138,22 @@ l2_data_tile_125_metal,setup_slack_ns,0.725943
 l2_data_tile_125_metal,synth_cells,4629
 l2_data_tile_125_metal,timed_endpoints,15364
 l2_data_tile_125_metal,wire_length_um,1.21775e+06
+l2_data_tile_125_reset,bench_l2_clk_min_phase_ns,4
+l2_data_tile_125_reset,bench_read_latency_cycles,4
+l2_data_tile_125_reset,bench_tile_gbps,16
+l2_data_tile_125_reset,cell_area_um2,144611
+l2_data_tile_125_reset,core_area_um2,1.82556e+07
+l2_data_tile_125_reset,die_area_um2,1.84391e+07
+l2_data_tile_125_reset,excepted_endpoints,5210
+l2_data_tile_125_reset,exceptions,40
+l2_data_tile_125_reset,hold_slack_ns,0.057218
+l2_data_tile_125_reset,max_delays_ns,7
+l2_data_tile_125_reset,period_ns,8
+l2_data_tile_125_reset,power_mw,129.469
+l2_data_tile_125_reset,setup_slack_ns,0.725944
+l2_data_tile_125_reset,synth_cells,4549
+l2_data_tile_125_reset,timed_endpoints,15270
+l2_data_tile_125_reset,wire_length_um,1.22303e+06
 l2_data_tile_125_spare,bench_l2_clk_min_phase_ns,4
 l2_data_tile_125_spare,bench_read_latency_cycles,4
 l2_data_tile_125_spare,bench_tile_gbps,16

@@ -114,7 +114,7 @@ signoff_steps = mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-.PHONY: signoff signoff_1_0_1 signoff_1_1 signoff_1_2 signoff_2_0 signoff_2_1 signoff_2_1_1
+.PHONY: signoff signoff_1_0_1 signoff_1_1 signoff_1_2 signoff_2_0 signoff_2_1 signoff_2_1_1 signoff_3_0
 signoff_1_0_1: SHELL := /bin/bash
 signoff_1_0_1:
 	@$(call signoff_steps,$(SIGNOFF_STEPS),$(LISTED_MISSES))
@@ -143,8 +143,13 @@ signoff_2_1:
 signoff_2_1_1:
 	@$(call g211_make,g211_signoff_steps)
 
-# The current release, until 3.0 is released: 2.1.1
-signoff: signoff_2_1_1
+# Release 3.0, the 1,024-row derivative (deriv30/release.mk). Releases 1.3 and 2.1.2 have
+# their own targets, signoff_1_3 (eco/1.3/release.mk) and signoff_2_1_2 (grade212/release.mk).
+signoff_3_0:
+	@$(MAKE) --no-print-directory d30_signoff_steps SIGNOFF_ARGS="$(SIGNOFF_ARGS)"
+
+# The current release: 3.0
+signoff: signoff_3_0
 
 # Release 1.1: the released layouts of 1.0.1 are built, sign-off's extraction of each is taken,
 # and the ECO of each level runs on them. The partition's ECO is signed off whole before the
