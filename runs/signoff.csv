@@ -202,3 +202,19 @@ l2_data_tile_eco2,setup_slack_ns,0.309962
 l2_data_tile_eco2,synth_cells,4600
 l2_data_tile_eco2,timed_endpoints,15362
 l2_data_tile_eco2,wire_length_um,1.22784e+06
+l2_data_tile_eco3,bench_l2_clk_min_phase_ns,4.348
+l2_data_tile_eco3,bench_read_latency_cycles,4
+l2_data_tile_eco3,bench_tile_gbps,14.719
+l2_data_tile_eco3,cell_area_um2,144067
+l2_data_tile_eco3,core_area_um2,1.82556e+07
+l2_data_tile_eco3,die_area_um2,1.84391e+07
+l2_data_tile_eco3,excepted_endpoints,5204
+l2_data_tile_eco3,exceptions,38
+l2_data_tile_eco3,hold_slack_ns,0.078124
+l2_data_tile_eco3,max_delays_ns,8
+l2_data_tile_eco3,period_ns,8.696
+l2_data_tile_eco3,power_mw,123.531
+l2_data_tile_eco3,setup_slack_ns,0.309962
+l2_data_tile_eco3,synth_cells,4541
+l2_data_tile_eco3,timed_endpoints,15268
+l2_data_tile_eco3,wire_length_um,1.23276e+06
