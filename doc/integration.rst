@@ -578,19 +578,22 @@ Timing at the pins
 
 The bank port budgets are the tile's: 3.48 ns at the pins in ``full``,
 8.0 ns in ``safe`` and 16.0 ns in ``shift``, against ``l2_clk`` at its pin.
-The tile meets them with 1.77 ns or more of setup at slow in ``full``, and
-the bank outputs' hold at fast is +0.30 ns or more against the -0.6 ns
-minimum output delay. ``l2_clk`` leaves the tile 4.48 ns after ``pll_clk``
-(4.15 ns after ``ref_clk``) at slow, 0.56 ns later than 1.2's, and the
-partition clock pins arrive within 0.086 ns of it.
+The tile meets them with 1.73 ns or more of setup at slow in ``full``, its
+worst setup with the partitions by their views. The bank outputs' hold at
+fast was +0.30 ns or more against the -0.6 ns minimum output delay on the
+layout before the reset and scan enable mend, and was not measured again;
+the tile's worst hold at fast is +0.025 ns, at the rate mux. ``l2_clk``
+leaves the tile 4.21 ns after ``pll_clk`` (3.90 ns after ``ref_clk``) at
+slow, 0.39 ns later than 1.2's, and the partition clock pins arrive within
+0.087 ns of it.
 
 The stop latch's window of the ``pll_clk`` restart edge that can give one
-short ``l2_clk`` pulse is +0.565 to +0.670 ns after the 4th ``ref_clk`` edge
-at slow and +0.236 to +0.283 ns at fast, half as wide as 2.1.1's. It stays a
+short ``l2_clk`` pulse is +0.554 to +0.662 ns after the 4th ``ref_clk`` edge
+at slow and +0.229 to +0.276 ns at fast, half as wide as 2.1.1's. It stays a
 listed weakness. At the ``l2_clk`` pin the phases are 4.328 ns and more with
-one derate on both edges, and 4.021 ns cross-derated, at slow. The tile
-needs a ``pll_clk`` duty of 45.08 to 55.17% for the 3.9 ns bound read with
-one derate, and 48.61 to 51.82% read cross-derated.
+one derate on both edges, and 4.061 ns cross-derated, at slow. The tile
+needs a ``pll_clk`` duty of 45.08 to 55.13% for the 3.9 ns bound read with
+one derate, and 48.15 to 52.20% read cross-derated.
 
 The hand-off set of 3.0 (``make d30_handoff``, in ``build/handoff_3_0``) has
 the files of 2.1.1's set under the derivative's names, with the tile's

@@ -10,8 +10,8 @@ run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
 written by ``signoff run --record``, and of each ECO'd level. The clean-checkout release
 runs are in ``release-1.0.rst``, ``release-1.0.1.rst``, ``release-1.1.rst``,
-``release-1.2.rst``, ``release-2.0.rst``, ``release-2.1.rst`` and
-``release-2.1.1.rst``. ``history.rst`` holds every
+``release-1.2.rst``, ``release-2.0.rst``, ``release-2.1.rst``,
+``release-2.1.1.rst`` and ``release-3.0.rst``. ``history.rst`` holds every
 release's table of targets and the open points in full.
 
 Partition ``l2_bank``
@@ -116,4 +116,11 @@ run                                 stage      WNS ns   TNS ns hold ns slow/fast
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
 partition, SRAM clock offset        GDS        +0.274   0      +0.409 / +0.142   1 track  0     358,511     ``l2_bank_1024-sram-offset.rst``
 tile, stop latch lead               GDS        +1.491   0      +0.129 / +0.026   0        0     146,959     ``l2_data_tile_1024-floorplan.rst``, ``l2_data_tile_1024-stop-latch.rst``
+tile, reset and scan enable mend    GDS        +1.731   0      +0.133 / +0.025   0        0     143,452     ``reset-domains-and-scan-enable.rst``, ``release-3.0.rst``
 =================================== ========== ======== ====== ================= ======== ===== =========== ======================================
+
+The last row is the top of ``33db520``, laid out again from synthesis with
+the mend, signed off whole on the working build and again in the release
+run, with the same digest. Its partition is the one above, byte for byte.
+The ECOs of the mend on 1.2's and 2.1.1's tops (releases 1.3 and 2.1.2) are
+in ``reset-domains-and-scan-enable.rst``.

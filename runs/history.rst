@@ -1,11 +1,13 @@
 Release history of the tile
 ===========================
 
-The tile has had eight releases. Release 1.0 was the first signed off,
-1.0.1 answered the points raised on it, 1.1 and 1.2 changed the routed
-databases by ECO, 2.0 laid out 1.2's sources again as the 125 MHz grade, 2.1
-laid the grade out again with spare cells as its tape-out base, and 2.1.1
-changed 2.1's top in metal and vias alone. The
+The tile has had nine releases with a clean-checkout run. Release 1.0 was
+the first signed off, 1.0.1 answered the points raised on it, 1.1 and 1.2
+changed the routed databases by ECO, 2.0 laid out 1.2's sources again as the
+125 MHz grade, 2.1 laid the grade out again with spare cells as its tape-out
+base, 2.1.1 changed 2.1's top in metal and vias alone, and 3.0 is the
+1,024-row derivative, laid out from synthesis with the reset and scan enable
+mend. Releases 1.3 and 2.1.2 take that mend by ECO of 1.2's and 2.1.1's tops. The
 README gives only the current release of each grade, and this record keeps
 the rest.
 
@@ -20,11 +22,27 @@ Releases
      - commit
      - what it is
      - sign-off
+   * - 3.0
+     - ``33db520``
+     - the 1,024-row derivative at 115 MHz (``l2_bank_1024``,
+       ``l2_data_tile_1024``), with the reset and scan enable mend
+       (`release-3.0.rst <release-3.0.rst>`__)
+     - ``make signoff``
+   * - 2.1.2
+     - ``33db520``
+     - 2.1.1's top with the reset and scan enable mend by ECO
+       (`reset-domains-and-scan-enable.rst <reset-domains-and-scan-enable.rst>`__)
+     - ``make signoff_2_1_2``
+   * - 1.3
+     - ``f31ee59``
+     - 1.2's top with the reset and scan enable mend by ECO
+       (`reset-domains-and-scan-enable.rst <reset-domains-and-scan-enable.rst>`__)
+     - ``make signoff_1_3``
    * - 2.1.1
      - ``53e278d``
      - 2.1 with the rate mux's low stop term held in a spare latch, a
        metal-only change of the top (`release-2.1.1.rst <release-2.1.1.rst>`__)
-     - ``make signoff``
+     - ``make signoff_2_1_1`` (``make signoff`` at ``53e278d``)
    * - 2.1
      - ``c0ff345``
      - the 125 MHz grade laid out again with spare cells, its top fed at the
