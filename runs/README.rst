@@ -10,7 +10,7 @@ run that changed the design is in the file named in the last column.
 ``signoff.csv`` holds the figures of the last recorded whole run of each level,
 written by ``signoff run --record``, and of each ECO'd level. The clean-checkout release
 runs are in ``release-1.0.rst``, ``release-1.0.1.rst``, ``release-1.1.rst``,
-``release-1.2.rst``, ``release-2.0.rst``, ``release-2.1.rst``,
+``release-1.2.rst``, ``release-1.3.rst``, ``release-2.0.rst``, ``release-2.1.rst``,
 ``release-2.1.1.rst``, ``release-2.1.2.rst`` and ``release-3.0.rst``. ``history.rst`` holds every
 release's table of targets and the open points in full.
 

@@ -1,14 +1,13 @@
 Release history of the tile
 ===========================
 
-The tile has had ten releases with a clean-checkout run. Release 1.0 was
+The tile has had eleven releases with a clean-checkout run. Release 1.0 was
 the first signed off, 1.0.1 answered the points raised on it, 1.1 and 1.2
 changed the routed databases by ECO, 2.0 laid out 1.2's sources again as the
 125 MHz grade, 2.1 laid the grade out again with spare cells as its tape-out
 base, 2.1.1 changed 2.1's top in metal and vias alone, and 3.0 is the
 1,024-row derivative, laid out from synthesis with the reset and scan enable
-mend, which 2.1.2 takes by ECO of 2.1.1's top. Release 1.3 takes it by ECO of
-1.2's top; its release run is still open. The
+mend, which 2.1.2 and 1.3 take by ECO of 2.1.1's and 1.2's tops. The
 README gives only the current release of each grade, and this record keeps
 the rest.
 
@@ -38,7 +37,8 @@ Releases
    * - 1.3
      - ``f31ee59``
      - 1.2's top with the reset and scan enable mend by ECO
-       (`reset-domains-and-scan-enable.rst <reset-domains-and-scan-enable.rst>`__)
+       (`release-1.3.rst <release-1.3.rst>`__,
+       `reset-domains-and-scan-enable.rst <reset-domains-and-scan-enable.rst>`__)
      - ``make signoff_1_3``
    * - 2.1.1
      - ``53e278d``

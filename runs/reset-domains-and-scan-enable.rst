@@ -142,8 +142,8 @@ window moved by the ECO's new extraction to +0.687 to +0.899 ns at slow
 Not run
 -------
 
-The clean-checkout release run of 2.1.2 (``release-2.1.2.rst``) rebuilt its
-changed top byte for byte; that of 1.3 is not recorded here. Equivalence
+The clean-checkout release runs of 2.1.2 and 1.3 (``release-2.1.2.rst``,
+``release-1.3.rst``) rebuilt each changed top byte for byte. Equivalence
 checks and sign-off's ``rtl`` check hold ``scan_en`` at 0, so the gate's
 effect in mission use rests on the bench runs, the netlist runs of 1.3 and the
 layout check of the gate. The hand-off manifest of 1.3 does not list the top's

@@ -60,9 +60,9 @@ released top, with the partitions unchanged: their columns are 1.2's and
 2.1.1's released figures, and the
 [run record](runs/reset-domains-and-scan-enable.rst) gives what the ECO
 changed. Release 2.1.2 is released by the clean-checkout run of `33db520`
-([record](runs/release-2.1.2.rst)), both levels SIGNOFF PASS; 1.3's changed
-top is signed off (SIGNOFF PASS) on the working build of `f31ee59`, and its
-release run is under Open. Release 2.1 (`c0ff345`,
+([record](runs/release-2.1.2.rst)) and release 1.3 by that of `f31ee59`
+([record](runs/release-1.3.rst)), both levels SIGNOFF PASS in each, and each
+changed top byte for byte the working build's. Release 2.1 (`c0ff345`,
 [record](runs/release-2.1.rst)) is the grade's tape-out base, and every
 release is in the [release history](runs/history.rst).
 
@@ -143,10 +143,7 @@ Release 3.0 (the 1,024-row derivative), released by the run of `33db520`:
 
 The reset and scan enable mend (1.3, 2.1.2 and 3.0):
 
-- Open: the clean-checkout release run of 1.3 (`make signoff_1_3
-  SIGNOFF_ARGS=--release`). Its changed top is signed off on the working
-  build, and the project's checks pass there. 2.1.2's release run passed 34
-  of 34 steps.
+- Both release runs passed: 2.1.2 34 of 34 steps, 1.3 27 of 27.
 - Equivalence and sign-off's `rtl` check hold `scan_en` at 0, so the gate's
   effect in mission use rests on the bench runs `scan_en_mission` (and on
   1.3's final netlist), and on the layout check of the gate. Both new runs
