@@ -143,7 +143,6 @@ Release 3.0 (the 1,024-row derivative), released by the run of `33db520`:
 
 The reset and scan enable mend (1.3, 2.1.2 and 3.0):
 
-- Both release runs passed: 2.1.2 34 of 34 steps, 1.3 27 of 27.
 - Equivalence and sign-off's `rtl` check hold `scan_en` at 0, so the gate's
   effect in mission use rests on the bench runs `scan_en_mission` (and on
   1.3's final netlist), and on the layout check of the gate. Both new runs
