@@ -185,7 +185,7 @@ is accepted while BIST owns the bank, so the register holds its value through a
 program. A mission read accepted before the takeover is answered before the bank
 is taken and updates it as usual.
 
-The tile reads ``ERROR_ROW`` as two 16-bit halves in successive cycles, as for
+The tile reads ``ERROR_ROW`` as two 16-bit halves four cycles apart, as for
 ``STATUS``, so ``ROW`` and the flags may come from two different cycles. The
 value is exact when no mission read response is in flight. A core reset clears
 the register and a ring reset leaves it unchanged. Scan shifting loads it like
@@ -384,11 +384,11 @@ offset     name               access fields
 0x11+16e   ``LOG[e].BITS[k]`` RO     failing-bit vector ``[32k+31:32k]``, ``k`` = 0 to 8
 ========== ================== ====== ================================================================
 
-The tile reads a bank register as two 16-bit halves in successive cycles, the
-lower half first, so a read of ``STATUS``, ``MISR_*`` or ``LOG`` while a
-program runs may combine halves from two cycles. Their values are exact once
-``BIST_STATUS.done`` is set. Log entries beyond ``STATUS.entries`` read as 0.
-Addresses that no table lists answer ``NOREG``.
+The tile reads a bank register as two 16-bit halves, the lower half first and
+the upper half four cycles later, so a read of ``STATUS``, ``MISR_*`` or
+``LOG`` while a program runs may combine halves from two moments. Their
+values are exact once ``BIST_STATUS.done`` is set. Log entries beyond
+``STATUS.entries`` read as 0. Addresses that no table lists answer ``NOREG``.
 
 Core clock and rate switch
 --------------------------

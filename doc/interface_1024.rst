@@ -46,10 +46,10 @@ register           access fields
 ================== ====== ================================================================
 
 Bits 10 to 15 of both read 0. ``ERROR_ROW`` is still read as two 16-bit
-halves in successive cycles, so ``ROW`` comes whole from the lower half. For
-example, a single-bit error on a mission read of row 1,000 (``0x3E8``) leaves
-``ERROR_ROW`` at ``0x0001_03E8``, and a failing BIST read of row 1,023 in
-element 5 fills a log entry with ``0x0005_03FF``.
+halves, so ``ROW`` comes whole from the lower half. For example, a single-bit
+error on a mission read of row 1,000 (``0x3E8``) leaves ``ERROR_ROW`` at
+``0x0001_03E8``, and a failing BIST read of row 1,023 in element 5 fills a log
+entry with ``0x0005_03FF``.
 
 No register holds a March start or end row: an element always walks every
 row. ``INJECT.FIRST`` and ``INJECT.SECOND`` are codeword bit indexes (0 to
